@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below was worked through as a concrete
+case. The table gives the failing case, its severity, the fix now in
+:doc:`spec`, and the test or run that covers it. Bench runs are named by their
+plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Every lane uses the coefficients of positions 0 to 7. With the tone at
+       28/64 of the sample rate, lane ``k`` carries the tone times
+       ``(-1)**k``, so the plain sum of the eight partial sums is zero.
+     - The top negates the odd lanes' partial sums before the sum.
+       ``K_TONE`` stays even so that every rotation is a sign or a swap.
+     - ``pjc_tb +test=tone`` (pure tone, bit-exact against the model);
+       model test of the rotated and plain sums.
+   * - DR-2
+     - high
+     - Neighbor samples reach lanes 0 and 7 from different frames, so 8 of
+       64 samples per cycle would be filtered with the wrong frame.
+     - Lane 7's east samples come straight from SRAM 0's read data, lane 0's
+       west samples from SRAM 7 through two top registers, so every neighbor
+       input is registered one cycle after the lane's own word.
+     - ``pjc_tb +test=nocorrect`` and ``+test=workload``, bit-exact on lanes
+       0 and 7.
+   * - DR-3
+     - high
+     - Synchronous resets and the disable stop at the root clock gates:
+       ``eq_valid`` is X after reset, freezes at 1 on disable, and stale
+       frames go out valid on re-enable.
+     - Each gate opens on run, clear or its domain's reset. The enable
+       sequencer drops ``eq_valid``, clears pointers, valid bits, deskew and
+       loops, and only then closes the gates.
+     - Four-state reset check; ``pjc_tb +test=regs`` (disable and re-enable
+       mid-traffic), ``+test=axi_reset``, ``+test=core_reset``.
+   * - DR-4
+     - high
+     - A read pointer set every cycle from the synchronized write pointer
+       steps by 0 or 2 when the ``rx_clk`` phase crosses the synchronizer's
+       window.
+     - The read pointer is a counter that advances by one per cycle, loaded
+       only at start and by a relative step-back at deskew.
+     - ``pjc_lane_tb +test=wander`` (phase ramp of two periods, 20 ps
+       jitter, every word once and in order).
+   * - DR-5
+     - medium
+     - The loop accumulators had no reset and stayed X, or started from
+       stale values with ``eq_valid`` high.
+     - They clear on reset and on every enable. ``est`` is held at 0 and
+       ``eq_valid`` low until ``SETTLE`` frames after lock.
+     - Four-state reset check through lock; model test of pull-in from a
+       frequency offset.
+   * - DR-6
+     - medium
+     - A marker spread of 16 ``rx_clk`` cycles can appear as 17 core cycles,
+       so offsets 0 to 16 cannot lock.
+     - Offsets run from 0 to 18, and the buffer depth covers them
+       (:doc:`spec`, elastic buffer).
+     - ``pjc_tb +test=deskew``; ``pjc_lane_tb +test=stepback``.
+   * - DR-7
+     - medium
+     - At 11 or 13 taps the derivative needs 5 or 6 samples beyond each edge,
+       but the neighbor ports carried 4.
+     - Neighbor ports are ``8*(TAPS-1)/2`` bits. Lane edge pins and channel
+       tracks are reserved for 13 taps.
+     - Lane filter run at TAPS 5, 9 and 13 (``tests/run_lane_taps.sh``);
+       lane pin plan.
+   * - DR-8
+     - medium
+     - The data-side cycles were added to the delay instead of subtracted,
+       and a change of ``LP_SHIFT`` while running left the delay wrong.
+     - The hardware derives ``DM_DELAY = L_EST + G - L_DATA + DM_TRIM``.
+       ``LP_SHIFT`` and ``DM_TRIM`` act only at the next enable.
+     - ``pjc_tb +test=lp0``, ``+test=lp5``, ``+test=trim``; model test of
+       zero lag for ``LP_SHIFT`` 0 to 5.
+   * - DR-9
+     - medium
+     - 21,000 lane cells with scan flops fill 72% of a 46 x 96 um lane, not
+       58%.
+     - The lane is sized from its first synthesis at 58%.
+     - Lane synthesis and floorplan records in ``runs/``.
+   * - DR-10
+     - medium
+     - ``rx_clk0`` to ``rx_clk7`` were placed on the south edge, against the
+       requirement that clocks enter on the west.
+     - The clocks enter on the west edge and are carried to each lane's
+       south pin. ADC input delays are given against the lane's clock pin.
+     - Floorplan check of pin sides; sign-off ``sdc`` and ``slack`` on the
+       ADC inputs.
+   * - R2-1
+     - high
+     - A second sample of the write pointer at lock can differ by one from
+       the first, so one lane emits a frame behind the others for good.
+     - The write pointer is sampled once, at the start load. Deskew steps the
+       running pointer back by the offset, and lock needs all eight markers
+       in one cycle.
+     - ``pjc_lane_tb +test=stepback``; ``pjc_tb +test=deskew``.
+   * - R2-2
+     - high
+     - An asynchronously asserted reset reaches the D inputs of running
+       synchronous-reset flops, and a flop read by a domain outside reset can
+       go metastable.
+     - Two plain flops on the ungated clock follow each reset synchronizer.
+       Synchronous resets and gate enables use the second one, so assertion
+       is also synchronous.
+     - ``pjc_tb +test=axi_reset`` and ``+test=core_reset``; crossings check
+       of the reset scheme.

@@ -1,0 +1,351 @@
+Oleron-PJC interface
+====================
+
+This page gives everything that is seen at the ports of ``pjc_top`` and
+``pjc_lane`` and in the registers. The function behind it is in :doc:`spec`.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1.125 GHz
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - west
+     - register clock, ``core_clk`` divided by two, edge-aligned
+   * - ``rx_clk0`` .. ``rx_clk7``
+     - in
+     - 1
+     -
+     - west
+     - lane clocks from the ADC, asynchronous
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - west
+     - scan shift clock, 100 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core and lane reset, active low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - register file reset, active low
+   * - ``s_axi_*``
+     - 
+     - 
+     - ``axi_clk``
+     - west
+     - AXI4-Lite slave, 12-bit address, 32-bit data
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - static, ``scan_clk``
+     - west
+     - test mode select, scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 35
+     - ``scan_clk``
+     - west
+     - scan chains; ``scan_out`` is low in functional mode
+   * - ``adc_data0`` .. ``adc_data7``
+     - in
+     - 64
+     - ``rx_clk<k>``
+     - south
+     - eight samples of lane ``k``
+   * - ``adc_mark0`` .. ``adc_mark7``
+     - in
+     - 1
+     - ``rx_clk<k>``
+     - south
+     - frame marker, one frame in 256
+   * - ``eq_data0`` .. ``eq_data7``
+     - out
+     - 80
+     - ``core_clk``
+     - north
+     - eight corrected samples of lane ``k``
+   * - ``eq_valid0`` .. ``eq_valid7``
+     - out
+     - 1
+     - ``core_clk``
+     - north
+     - ``eq_data<k>`` is valid
+
+The ADC inputs are captured on ``rx_clk<k>`` with 150 ps minimum and 420 ps
+maximum input delay against ``rx_clk<k>`` at lane ``k``'s clock pin. The
+outputs to the equalizer have 400 ps of output delay against ``core_clk``. The
+AXI4-Lite port has 800 ps of input and output delay against ``axi_clk``.
+
+Equalizer output
+~~~~~~~~~~~~~~~~
+
+All eight ``eq_valid<k>`` are equal in every cycle. Once high, they stay high
+in every cycle until the canceller is disabled or reset. While they are low,
+every ``eq_data<k>`` is 0. Each valid cycle carries the next frame, in order,
+with none skipped or repeated.
+
+Register file
+-------------
+
+The register file is an AXI4-Lite slave on ``axi_clk``. It accepts one write
+and one read at a time. A write needs both ``s_axi_awvalid`` and
+``s_axi_wvalid``, and takes them in the same cycle. ``s_axi_awready`` and
+``s_axi_wready`` are high together in that cycle. The response follows in the
+next cycle, and the next write is taken only after ``s_axi_bready``. A read
+is taken when ``s_axi_arvalid`` is high and no read response is pending, and
+its data follows in the next cycle. Write strobes select bytes. An address
+outside the map answers ``SLVERR`` (``2'b10``), reads 0, and changes nothing.
+Address bits ``[1:0]`` are ignored.
+
+When a read and a write of the same register are taken in the same cycle, the
+read returns the value before the write. When a write of 1 clears a sticky
+bit in the same cycle that its event recurs, the bit stays set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x504A4301
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x00000002
+     - [0] ``enable``, [1] ``correct``
+   * - 0x008
+     - ``LP``
+     - RW
+     - 0x00000003
+     - [2:0] ``lp_shift``, 0 to 5; 6 and 7 act as 5
+   * - 0x00C
+     - ``LOOP``
+     - RW
+     - 0x00000A04
+     - [4:0] ``kp``, [12:8] ``ki``; 0 turns a term off
+   * - 0x010
+     - ``TRIM``
+     - RW
+     - 0x00000000
+     - [4:0] ``dm_trim``, signed
+   * - 0x014
+     - ``SETTLE``
+     - RW
+     - 0x00000200
+     - [15:0] frames from lock to the first valid frame
+   * - 0x018
+     - ``STATUS``
+     - RO
+     - 0
+     - [2:0] sequencer state (0 ``OFF``, 1 ``CLEAR``, 2 ``START``,
+       3 ``ACQUIRE``, 4 ``CHECK``, 5 ``SETTLE``, 6 ``RUN``), [3] locked,
+       [4] ``eq_valid``, [14:8] ``DM_DELAY`` in use
+   * - 0x01C
+     - ``ERRORS``
+     - W1C
+     - 0
+     - [7:0] buffer overflow of lane 0 to 7, [15:8] underflow,
+       [16] ``align_error``
+   * - 0x020
+     - ``DESKEW0``
+     - RO
+     - 0
+     - offsets of lanes 0 to 3, 5 bits each at [4:0], [12:8], [20:16],
+       [28:24]
+   * - 0x024
+     - ``DESKEW1``
+     - RO
+     - 0
+     - offsets of lanes 4 to 7, same layout
+   * - 0x028
+     - ``RETRIES``
+     - RO
+     - 0
+     - [15:0] failed deskew checks since the last enable
+
+``ID`` reads 0x504A4301. ``CTRL.correct`` can change at any time and takes
+effect on the next frame to reach the multipliers. ``LOOP`` can change at any
+time. ``LP``, ``TRIM`` and ``SETTLE`` are latched when the sequencer enters
+``CLEAR``. ``DESKEW0`` and ``DESKEW1`` hold the offsets of the last load, and
+``RETRIES`` clears on each enable.
+
+Configuration writes reach the core domain without a synchronizer, because
+``axi_clk`` is ``core_clk`` divided by two. A write of ``CTRL.enable`` while
+the sequencer is in ``CLEAR`` takes effect when ``CLEAR`` ends.
+
+Lane ports
+----------
+
+Every core-domain port of ``pjc_lane`` is registered inside the lane.
+``NBW = 8*(TAPS-1)/2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - north
+     - the top's muxed core clock
+   * - ``rx_clk``
+     - in
+     - 1
+     - south
+     - ADC lane clock
+   * - ``scan_clk``
+     - in
+     - 1
+     - north
+     - scan clock, for the lane's ``rx_clk`` mux
+   * - ``core_rst_n``
+     - in
+     - 1
+     - north
+     - asynchronous reset, active low
+   * - ``adc_data``, ``adc_mark``
+     - in
+     - 64, 1
+     - south
+     - ADC word and marker, on ``rx_clk``
+   * - ``eq_data``, ``eq_valid``
+     - out
+     - 80, 1
+     - north
+     - corrected word
+   * - ``dm_wdata``
+     - out
+     - 64
+     - west
+     - buffer output word to the SRAM, cycle 1
+   * - ``dm_rdata``, ``dm_valid``
+     - in
+     - 64, 1
+     - west
+     - SRAM read data (cycle D+2) and its valid bit from the top
+   * - ``nb_west_out``, ``nb_east_out``
+     - out
+     - NBW
+     - west, east
+     - lowest and highest NB samples of the registered SRAM word
+   * - ``nb_west_in``, ``nb_east_in``
+     - in
+     - NBW
+     - west, east
+     - neighbors' edge samples
+   * - ``ps_i``, ``ps_q``
+     - out
+     - 20
+     - north
+     - partial sums, cycle 4
+   * - ``mark_seen``
+     - out
+     - 1
+     - north
+     - marker of the buffer output word, cycle 1
+   * - ``eb_status``
+     - out
+     - 2
+     - north
+     - [0] occupancy above 28, [1] occupancy below 1
+   * - ``est``
+     - in
+     - 12
+     - north
+     - jitter estimate
+   * - ``cfg_enable``
+     - in
+     - 1
+     - north
+     - run; opens the lane's clock gates, ``eq_valid`` falls two cycles after
+       it
+   * - ``cfg_clear``
+     - in
+     - 1
+     - north
+     - clears pointers, valid bits and the started flag; opens the gates
+   * - ``cfg_correct``
+     - in
+     - 1
+     - north
+     - apply the correction
+   * - ``cfg_deskew``, ``cfg_deskew_load``
+     - in
+     - 5, 1
+     - north
+     - start load or step-back of the read pointer
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     - north
+     - test mode, shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - north
+     - chains 0 and 1 on the core tree, 2 and 3 on the ``rx_clk`` tree
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - register
+     - AXI read and write in one cycle
+     - the read returns the old value
+   * - ``ERRORS`` bit
+     - clear and new event in one cycle
+     - the bit stays set
+   * - SRAM
+     - read and write in one cycle
+     - the addresses differ by ``DM_DELAY``, at least 2, never equal
+   * - ``CTRL.enable``
+     - write while enabled or during ``CLEAR``
+     - 0 disables at once; 1 during ``CLEAR`` restarts after it
+   * - ``LP``, ``TRIM``, ``SETTLE``
+     - write while enabled
+     - stored, used from the next enable
+   * - deskew
+     - a marker during a step-back load
+     - the load applies first; the marker counts in the next round
+   * - read pointer
+     - start load and step-back in one cycle
+     - cannot happen: the first load after ``cfg_clear`` is always the start

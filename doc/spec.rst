@@ -1,0 +1,480 @@
+Oleron-PJC specification
+========================
+
+Oleron-PJC removes the sampling jitter of one 72 GS/s ADC of a 400G coherent
+receiver. The ADC delivers 64 samples of 8 bits in every core cycle, as eight
+lanes of eight samples, each lane on its own clock. A pilot tone at
+``K_TONE/64`` of the sample rate sits above the signal band. Its phase drift is
+the sampling jitter. The canceller measures that drift, turns it into a jitter
+estimate in sample periods, and subtracts the estimate times the local
+derivative from every sample. The corrected samples leave as eight words of
+eight 10-bit samples to the equalizer, 64 samples in every core cycle, with no
+stalls.
+
+The block is built in two levels. The lane partition ``pjc_lane`` is hardened
+and placed eight times (``u_lane0`` to ``u_lane7``) under the top level
+``pjc_top``. The top holds the estimator, the deskew controller, the enable
+sequencer, the delay-matching buffer with its eight SRAMs, the AXI4-Lite
+register file and the clock, reset and test logic. Ports and registers are
+given in :doc:`interface`.
+
+Sample order and number formats
+-------------------------------
+
+Sample ``8k+p`` of a frame is position ``p`` of lane ``k``. In a lane word,
+position ``p`` occupies bits ``[8p+7:8p]`` of ``adc_data`` and bits
+``[10p+9:10p]`` of ``eq_data``. Frame ``f`` is the word that every lane
+receives as its ``f``-th word, so the samples of consecutive frames form one
+continuous stream ``s[64f + 8k + p]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ADC sample ``x``
+     - 8 bits, two's complement, integer codes
+   * - mixer coefficient
+     - 10 bits, two's complement, scale 256
+   * - partial sums ``ps_i``, ``ps_q``
+     - 20 bits, two's complement, exact
+   * - tone sum ``S``
+     - 23 bits, exact
+   * - lowpass state ``y1``, ``y2``
+     - 24 bits
+   * - phase ``phi``
+     - 18 bits, one turn is ``2**18``
+   * - unwrapped phase ``u``, tracking state ``p``, ``f``, error ``e``
+     - 32 bits, modulo ``2**32``, one turn is ``2**18``
+   * - jitter estimate ``est``
+     - 12 bits, two's complement, LSB ``2**-11`` sample period
+   * - derivative ``d``
+     - 12 bits, two's complement, LSB 1/4 code per sample period
+   * - corrected sample
+     - 10 bits, two's complement, LSB 1/4 code
+
+In the formulas below ``>>>`` is an arithmetic right shift (floor division by
+a power of two), ``sat_n(v)`` limits ``v`` to the range of an ``n``-bit signed
+number, and ``wrap_n(v)`` keeps the low ``n`` bits of ``v`` as a signed number.
+
+Lane function
+-------------
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+The lane captures ``adc_data`` and ``adc_mark`` on ``rx_clk`` and writes each
+word, with its marker bit, into a buffer of 32 words of 65 bits. The write
+pointer is a 6-bit binary counter, sent to the core side in Gray code through a
+two-flop synchronizer (``pjc_sync``). The core side reads one word in every
+core cycle from a 6-bit read pointer that advances by exactly one per cycle.
+
+The read pointer is loaded only by ``cfg_deskew_load``:
+
+* The first load after ``cfg_clear`` (the start load) sets the read pointer to
+  the synchronized write pointer minus ``EB_BASE`` (4). The lane then counts as
+  started, and its words are valid.
+* Every later load steps the running pointer back by the offset on
+  ``cfg_deskew``: the next pointer is ``rptr + 1 - cfg_deskew`` instead of
+  ``rptr + 1``. The write pointer is not sampled again.
+
+A lane thus emits each word exactly once and in order, whatever the phase of
+``rx_clk`` against ``core_clk``, except for the words that a step-back repeats
+before lock. The synchronized write pointer serves only the occupancy check.
+The occupancy is ``wsync - rptr`` modulo 64. ``eb_status[0]`` (overflow) is
+high while it is above 28, and ``eb_status[1]`` (underflow) while it is below
+1, both only while the lane is started.
+
+The buffer depth holds the worst case. The writer leads the reader by the
+synchronizer's latency (at most 3 core cycles), ``EB_BASE`` (4), the largest
+deskew offset (18) and the phase wander (2), which is 27 words of the 32, with
+one more for the word being written.
+
+Tone mixer
+~~~~~~~~~~
+
+Every lane uses the coefficients of positions 0 to 7:
+``ci_p = floor(256*cos(theta_p) + 0.5)`` and
+``cq_p = floor(-256*sin(theta_p) + 0.5)`` with
+``theta_p = 2*pi*K_TONE*p/64`` and ``K_TONE = 28``:
+
+===  =====  =====
+p    ci_p   cq_p
+===  =====  =====
+0    256    0
+1    -237   -98
+2    181    181
+3    -98    -237
+4    0      256
+5    98     -237
+6    -181   181
+7    237    -98
+===  =====  =====
+
+``ps_i = sum(x_p * ci_p)`` and ``ps_q = sum(x_p * cq_p)`` over the eight
+positions, exact in 20 bits. The partial sum of lane ``k`` carries the tone
+rotated by ``exp(j*2*pi*K_TONE*k/8)``, which is ``(-1)**k`` for
+``K_TONE = 28``. The top removes that rotation. ``K_TONE`` must stay even, so
+that every rotation is a sign change or a swap of I and Q.
+
+Correction filter
+~~~~~~~~~~~~~~~~~
+
+The filter works on the delayed word from the SRAM and on ``NB = (TAPS-1)/2``
+neighbor samples on each side. Position ``-NB+j`` is sample ``8-NB+j`` of the
+west neighbor (``nb_west_in`` bits ``[8j+7:8j]``) and position ``8+j`` is
+sample ``j`` of the east neighbor (``nb_east_in`` bits ``[8j+7:8j]``). Lane 0's
+west neighbor is lane 7 of the previous frame and lane 7's east neighbor is
+lane 0 of the next frame, so the filter sees the continuous stream.
+
+For each position ``p`` from 0 to 7:
+
+* ``acc = sum over m = 1..NB of H_m * (x[p+m] - x[p-m])``
+* ``d = sat_12((acc + 128) >>> 8)``
+* ``prod = d * est``, or 0 when ``cfg_correct`` is low
+* ``out = sat_10((x[p] * 8192 - prod + 1024) >>> 11)``
+
+``H_m = floor(h_m * 1024 + 0.5)``, where ``h_m`` are the central-difference
+coefficients of a first derivative of order ``2*NB``:
+
+=====  ==============================
+TAPS   H_1 .. H_NB
+=====  ==============================
+5      683, -85
+7      768, -154, 17
+9      819, -205, 39, -4
+11     853, -244, 61, -10, 1
+13     878, -274, 81, -18, 3, 0
+=====  ==============================
+
+At 13 taps the last coefficient rounds to zero, so 13 taps filter as 11 and
+cost the same edge samples. ``TAPS`` is odd, from 5 to 13, and changes only
+the size. A corrected sample equals ``4*x`` when ``cfg_correct`` is low.
+
+Top function
+------------
+
+Partial-sum rotation and sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``S_i = sum((-1)**k * ps_i_k)`` and ``S_q = sum((-1)**k * ps_q_k)`` over the
+eight lanes, exact in 23 bits.
+
+Estimator loops
+~~~~~~~~~~~~~~~
+
+The estimator starts at the lock frame ``M`` (see deskew below). For frames
+``n < M`` every loop state is zero. With ``s = LP_SHIFT`` (0 to 5):
+
+* ``y1[n] = y1[n-1] + ((S[n] - y1[n-1]) >>> s)``, for I and Q
+* ``y2[n] = y2[n-1] + ((y1[n] - y2[n-1]) >>> s)``, for I and Q
+
+The phase ``phi[n]`` is the CORDIC angle of ``(y2_i[n], y2_q[n])``, computed
+exactly as follows on 26-bit signed ``x``, ``y`` and an 18-bit angle ``z``.
+Start with ``x = y2_i``, ``y = y2_q``, ``z = 0``. If ``x < 0``, negate both
+and set ``z = 2**17``. Then for ``i`` from 0 to 15: if ``y >= 0``,
+``x, y, z = x + (y >>> i), y - (x >>> i), z + A_i``, else
+``x, y, z = x - (y >>> i), y + (x >>> i), z - A_i``, where both shifts use the
+values from before the step. ``phi = wrap_18(z)``. ``A_i`` is
+``floor(atan(2**-i) * 2**18 / (2*pi) + 0.5)``: 32768, 19344, 10221, 5188,
+2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+The unwrap and the second-order tracking loop follow, with ``KP`` and ``KI``
+from the ``LOOP`` register and ``g(v, k) = 0`` for ``k = 0``, else
+``v >>> k``. All arithmetic is modulo ``2**32``.
+
+* At ``n = M``: ``u = phi`` (sign-extended), ``e = 0``, ``p = u``, ``f = 0``.
+* For ``n > M``:
+
+  - ``u[n] = u[n-1] + wrap_18(phi[n] - phi[n-1])``
+  - ``e[n] = u[n] - p[n-1]``
+  - ``p[n] = p[n-1] + f[n-1] + g(e[n], KP)``
+  - ``f[n] = f[n-1] + g(e[n], KI)``
+
+The residual phase ``e`` is the jitter. It is scaled to sample periods by
+``64 / (2*pi*K_TONE)``, which in these units is a multiply by 1170 and a shift
+by 16:
+
+* ``est[n] = sat_12((clip_18(e[n]) * 1170 + 32768) >>> 16)`` for
+  ``n >= M + SETTLE``, else 0.
+
+``clip_18`` limits ``e`` to the 18-bit signed range first. The lowpass
+sections, the unwrap accumulator and the two tracking accumulators are
+single-cycle loops. Everything else is pipelined.
+
+Delay matching
+~~~~~~~~~~~~~~
+
+Frame ``f`` is corrected with the estimate ``est[f + G + DM_TRIM]``, where
+``G = 2 * (2**LP_SHIFT - 1)`` is the group delay of the two lowpass sections.
+``est`` of a frame outside the estimator's run is 0. The eight SRAMs hold the
+raw words for this. All eight share one write address, which advances every
+cycle, and one read address, which trails it by ``DM_DELAY``:
+
+``DM_DELAY = L_EST + G - L_DATA + DM_TRIM``
+
+with ``L_EST = 27`` and ``L_DATA = 7`` from the schedule below. ``DM_TRIM`` is
+signed, -16 to 15, so ``DM_DELAY`` spans 4 to 97. The hardware accepts 2 to
+127, so the read and write addresses of one SRAM are never equal in a cycle,
+and every value of the register is usable. The 128 entries hold the
+requirements' worst case of 40 cycles of estimator latency, 64 of lowpass
+delay and 16 of deskew.
+
+Cycle schedule
+~~~~~~~~~~~~~~
+
+Cycle 0 is the core cycle in which frame ``w`` sits in a lane's buffer output
+register. Every lane emits the same frame in the same cycle once deskew has
+locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Estimator path
+     - Data path
+   * - 0
+     - buffer output register
+     - buffer output register
+   * - 1
+     - mixer products
+     - ``dm_wdata`` output register, SRAM write address ``wa``
+   * - 2, 3
+     - mixer adder tree
+     -
+   * - 4
+     - ``ps_i``, ``ps_q`` output registers
+     -
+   * - 5
+     - top ``ps`` input registers
+     -
+   * - 6, 7
+     - rotation and eight-way sum, ``S`` register in cycle 7
+     -
+   * - 8, 9
+     - ``y1``, then ``y2``
+     -
+   * - 10 to 18
+     - CORDIC, pre-rotation and two iterations per stage; ``phi`` in 18
+     -
+   * - 19 to 23
+     - unwrap (19), tracking loop and ``e`` (20), scaling (21 to 23, the
+       estimator's ``est`` register in 23)
+     -
+   * - 24
+     - top ``est`` output register
+     -
+   * - 25
+     - ``est`` repeater register in the strip, at the lane pins
+     -
+   * - 26, 27
+     - lane ``est`` input register, fan-out register; ``est[w]`` at the
+       multiplier input in 27 (``L_EST``)
+     -
+   * - D+1 .. D+2
+     -
+     - SRAM read address ``wa - D`` (D+1), read data (D+2)
+   * - D+3
+     -
+     - lane ``dm_rdata`` input register, ``nb_*_out``
+   * - D+4
+     -
+     - neighbor input registers and the lane's own word, aligned
+   * - D+5 .. D+7
+     -
+     - derivative: differences, coefficient products, sum and rounding
+       (``L_DATA = 7``: ``d`` and ``x`` at the multiplier input)
+   * - D+8, D+9
+     -
+     - 12 x 12 product in two stages
+   * - D+10
+     -
+     - subtract, round, saturate; ``eq_data`` output register
+
+Lane 7's east samples come from SRAM 0's read data of the next frame, which is
+registered directly by lane 7 in cycle D+3 of its own frame. Lane 0's west
+samples come from SRAM 7's read data of the previous frame through two top
+registers. Every neighbor input register therefore holds its samples in cycle
+D+4 of the lane's own frame, in all eight lanes.
+
+Deskew
+------
+
+Markers arrive on every lane once in 256 frames, in the same frame of every
+lane. The lanes' clocks can spread the markers over up to 16 ``rx_clk``
+cycles, which the synchronizers can stretch to 18 core cycles. The deskew
+controller sees ``mark_seen`` of all lanes, registered alike, and works in
+rounds:
+
+1. Acquire. A window of 19 cycles opens on the first ``mark_seen`` of any
+   lane. Each lane's arrival ``c_k`` within the window is recorded. If every
+   lane was seen, the controller pulses ``cfg_deskew_load`` with
+   ``cfg_deskew_k = max(c) - c_k`` in the cycle after the window closes. If
+   not, the round is discarded and the next window is awaited.
+2. Check. The next window must see all eight markers in one cycle. That marker
+   frame is the lock frame ``M``: the estimator starts with it, and deskew
+   counts as locked. Otherwise the controller counts a retry and restarts the
+   enable sequence from its clear state.
+
+After lock the controller keeps checking every marker round. A round in which
+the lanes disagree, or no marker within 300 cycles of the expected one, sets
+``align_error`` in ``STATUS``. The canceller keeps running, and software
+decides whether to re-enable.
+
+Enable sequence
+---------------
+
+The enable sequencer runs on the ungated core clock. Its states are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Outputs
+     - Leaves when
+   * - ``OFF``
+     - gates closed, ``cfg_enable`` and ``cfg_clear`` low
+     - ``CTRL.enable`` is 1
+   * - ``CLEAR``
+     - ``cfg_clear`` high, gates open; ``LP_SHIFT``, ``DM_TRIM`` and
+       ``SETTLE`` are latched
+     - after ``CLEAR_CYCLES`` (16); to ``OFF`` if ``CTRL.enable`` is 0, else
+       to ``START``
+   * - ``START``
+     - ``cfg_enable`` high; after ``START_CYCLES`` (16) one start load
+     - the start load has been sent
+   * - ``ACQUIRE``, ``CHECK``
+     - deskew rounds
+     - lock, or a failed check (to ``CLEAR``)
+   * - ``SETTLE``
+     - estimator running, ``est`` held at 0
+     - frame ``M + SETTLE`` is estimated
+   * - ``RUN``
+     - ``eq_valid`` high from frame ``M + SETTLE`` on
+     - ``CTRL.enable`` is 0
+   * - any
+     - on ``CTRL.enable`` at 0: ``cfg_enable`` low at once, then ``CLEAR``
+       and ``OFF``
+     -
+
+The clock gates open on ``cfg_enable`` or ``cfg_clear`` or their domain's
+reset, so every clear and synchronous reset reaches the flops behind them.
+``eq_valid`` falls two cycles after ``cfg_enable`` falls, and ``eq_data`` is 0
+whenever ``eq_valid`` is low. Frames before ``M + SETTLE`` are never marked
+valid. On a new enable, the first valid word is frame ``M + SETTLE`` of the
+new lock. The loop gains ``KP`` and ``KI`` can change while running.
+``LP_SHIFT``, ``DM_TRIM`` and ``SETTLE`` take effect at the next enable.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``core_clk``
+     - 0.8889 ns
+     - chip PLL
+   * - ``axi_clk``
+     - 1.7778 ns
+     - ``core_clk`` divided by two in the chip, edge-aligned
+   * - ``rx_clk0`` .. ``rx_clk7``
+     - 0.8889 ns nominal
+     - asynchronous to ``core_clk`` and to each other
+   * - ``scan_clk``
+     - 10 ns
+     - scan shift only
+
+``core_clk``, ``axi_clk`` and each lane's ``rx_clk`` pass a clock mux
+(``pjc_clock_mux``), which selects ``scan_clk`` when ``scan_mode`` is 1. The
+``core_clk`` and ``axi_clk`` muxes stand at the top. The ``rx_clk`` mux stands
+in the lane, so a lane's ``core_clk`` pin receives the top's muxed clock. Each
+gated tree has a root clock gate (``pjc_clock_gate``), whose test enable is
+``scan_mode``: the lane's core tree, the lane's ``rx_clk`` tree, the estimator
+and the SRAM clocks. The register file, the enable sequencer and the lanes'
+port control registers run on ungated clocks.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - ``rx_clk``
+     - ``core_clk``
+     - Gray write pointer through ``pjc_sync``; buffer words are read only
+       behind it
+   * - ``core_clk``
+     - ``rx_clk``
+     - ``cfg_enable`` and ``cfg_clear`` through ``pjc_sync``
+   * - ``axi_clk``
+     - ``core_clk``
+     - synchronous, timed at one core period
+   * - ``core_rst_n``, ``axi_rst_n``
+     - every domain they reset
+     - ``pjc_reset_sync``
+
+Resets
+------
+
+``core_rst_n`` resets the core domain of the top and, through the lanes' own
+synchronizers, each lane's core and ``rx_clk`` domains. ``axi_rst_n`` resets
+only the register file, whose reset values disable the canceller. Each reset is
+asserted asynchronously and released by ``pjc_reset_sync`` in its domain.
+Behind each synchronizer, two plain flops on the domain's ungated clock delay
+the reset once more. All synchronous resets and gate enables use the second
+flop, so that even the assertion reaches the logic on a clock edge. Only the
+synchronizers' own flops have an asynchronous reset, and they stay out of the
+scan chains.
+
+Datapath flops have no reset and are flushed by valid bits. The loop
+accumulators clear on reset and on every enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``axi_rst_n``
+     - registers return to their reset values, so ``CTRL.enable`` falls and
+       the sequencer disables the canceller. AXI4-Lite accepts no transfer
+       while it is asserted and in the 4 ``axi_clk`` cycles after release.
+   * - ``core_rst_n``
+     - the sequencer returns to ``OFF``, ``eq_valid`` falls, lanes and
+       estimator clear. The register file keeps its values, so with
+       ``CTRL.enable`` at 1 the canceller restarts after release.
+
+The minimum assertion is 16 ``core_clk`` cycles for ``core_rst_n`` (four
+cycles of each ``rx_clk`` for its synchronizer and plain flops, with margin)
+and 8 ``axi_clk`` cycles for ``axi_rst_n``. Both can be asserted together or
+alone, at any time.
+
+Test
+----
+
+In ``scan_shift`` (``scan_mode = 1``, ``scan_en = 1``) every clock root
+selects ``scan_clk``. Each lane has four chains: ``scan_in[0]`` and
+``scan_in[1]`` on its core tree, ``scan_in[2]`` and ``scan_in[3]`` on its
+``rx_clk`` tree. The top has 35 chains: ``scan_in[4k+j]`` is chain ``j`` of
+lane ``k``, ``scan_in[32]`` and ``scan_in[33]`` are the top's core tree and
+``scan_in[34]`` its ``axi_clk`` tree. Chains are stitched after placement and
+never mix trees.
+
+Floorplan
+---------
+
+The eight lanes sit in one row along the south edge, lane 0 at the west, all
+in orientation R0. Each lane has a 12 um channel on its west side, in which
+its SRAM stands mirrored so that its pins face the lane. The north strip holds
+the estimator at the centre, the deskew controller and delay-matching control
+beside it, and the register file at the west end. ADC pins are on the south
+edge under their lane, corrected samples leave on the north edge over it, and
+clocks, resets, test and AXI4-Lite pins are on the west edge. The lanes route
+to M6 with their supply pins on M6, the top to M7 with its grid on M7 to M9.
+The sizes follow from the first synthesis and are derived in
+:doc:`floorplan`.
