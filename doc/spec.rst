@@ -198,7 +198,15 @@ by 16:
 * ``est[n] = sat_12((clip_18(e[n]) * 1170 + 32768) >>> 16)`` for
   ``n >= M + SETTLE``, else 0.
 
-``clip_18`` limits ``e`` to the 18-bit signed range first. The lowpass
+``clip_18`` limits ``e`` to the 18-bit signed range first.
+
+The hardware carries ``e`` and ``f`` in its loops instead of ``u`` and ``p``.
+From the equations above, ``e[n+1] = e[n] - g(e[n], KP) - f[n-1] +
+wrap_18(phi[n+1] - phi[n])``, which gives the same ``est`` in every frame and
+keeps the 32-bit subtraction out of the loop. A new value of ``KP`` or ``KI``
+applies from the first frame whose loop step follows the write. The exact frame
+is not part of the interface, so tests change the gains only between runs of
+the loops. The lowpass
 sections, the unwrap accumulator and the two tracking accumulators are
 single-cycle loops. Everything else is pipelined.
 
