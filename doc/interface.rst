@@ -281,7 +281,7 @@ Every core-domain port of ``pjc_lane`` is registered inside the lane.
      - out
      - 2
      - north
-     - [0] occupancy above 28, [1] occupancy below 1
+     - [0] write-side occupancy above 28, [1] read-side occupancy below 1
    * - ``est``
      - in
      - 12

@@ -80,10 +80,13 @@ The read pointer is loaded only by ``cfg_deskew_load``:
 
 A lane thus emits each word exactly once and in order, whatever the phase of
 ``rx_clk`` against ``core_clk``, except for the words that a step-back repeats
-before lock. The synchronized write pointer serves only the occupancy check.
-The occupancy is ``wsync - rptr`` modulo 64. ``eb_status[0]`` (overflow) is
-high while it is above 28, and ``eb_status[1]`` (underflow) while it is below
-1, both only while the lane is started.
+before lock. The synchronized pointers serve only the occupancy checks, one on
+each side. The read pointer goes to the ``rx_clk`` side in Gray code through
+its own ``pjc_sync``, so each lane has two Gray pointer buses. On the core side,
+``eb_status[1]`` (underflow) is high while ``wsync - rptr`` modulo 64 is below
+1. On the write side, the overflow flag is high while ``wptr - rsync`` modulo
+64 is above 28, and it reaches ``eb_status[0]`` through a ``pjc_sync``. Both
+are low until the lane is started.
 
 The buffer depth holds the worst case. The writer leads the reader by the
 synchronizer's latency (at most 3 core cycles), ``EB_BASE`` (4), the largest
@@ -419,7 +422,11 @@ Crossings
        behind it
    * - ``core_clk``
      - ``rx_clk``
-     - ``cfg_enable`` and ``cfg_clear`` through ``pjc_sync``
+     - Gray read pointer, ``cfg_enable``, ``cfg_clear`` and the started flag
+       through ``pjc_sync``
+   * - ``rx_clk``
+     - ``core_clk``
+     - overflow flag through ``pjc_sync``
    * - ``axi_clk``
      - ``core_clk``
      - synchronous, timed at one core period

@@ -1,0 +1,73 @@
+{
+  "top": "pjc_lane",
+  "files": [
+    "rtl/pjc_pkg.sv",
+    "rtl/pjc_clock_mux.sv",
+    "rtl/pjc_clock_gate.sv",
+    "rtl/pjc_sync.sv",
+    "rtl/pjc_reset_sync.sv",
+    "rtl/pjc_lane_csa.sv",
+    "rtl/pjc_lane_ctrl.sv",
+    "rtl/pjc_lane_eb.sv",
+    "rtl/pjc_lane_mixer.sv",
+    "rtl/pjc_lane_corr.sv",
+    "rtl/pjc_lane_filter.sv",
+    "rtl/pjc_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pjc_lane_tb",
+    "files": [
+      "tb/pjc_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=filter"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/pjc_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pjc_lane/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
