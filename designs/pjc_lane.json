@@ -49,7 +49,13 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=filter"
+      "+test=filter",
+      "+test=wander",
+      "+test=stepback",
+      "+test=reset",
+      "+test=enable",
+      "+test=ps",
+      "+test=idle"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,44 @@
+# Oleron-PJC
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# One layout run at a time uses this many threads
+THREADS ?= 8
+
+# Lane sources, as the design description lists them, and constraints
+LANE_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/pjc_lane.json"))["files"])')
+ifeq ($(LANE_RTL),)
+  $(error designs/pjc_lane.json lists no lane sources)
+endif
+LANE_SDC := $(wildcard constraints/pjc_lane/*.sdc)
+LANE_DIR := build/pjc_lane
+
+.PHONY: help ci ci-lane lane-synth lane-floorplan lane-place lane-eqcheck lane-views lane-images \
+  lane-early clean-lane
+
+help:
+	@echo "make lane-synth       synthesize the lane"
+	@echo "make lane-floorplan   floorplan, pins, taps, power grid and scan swap"
+	@echo "make lane-place       global placement, scan stitch and placement with a timing report"
+	@echo "make lane-eqcheck     prove the synthesized lane equal to its RTL"
+	@echo "make lane-views       abstract LEF and Liberty of the placed lane for the top"
+	@echo "make lane-images      pictures of the lane's layout stages"
+	@echo "make lane-early       early sign-off of the lane's constraints and taps"
+	@echo "make ci-lane          the lane's continuous-integration run"
+
+ci: ci-lane
+
+clean-lane:
+	rm -rf $(LANE_DIR)
+
+# Tool commands
+include tools/flow.mk tools/sim.mk
+
+# Top level, once its flow exists
+-include tools/top.mk flow/top.mk

@@ -1,0 +1,273 @@
+Oleron-PJC floorplan
+====================
+
+The lane partition ``pjc_lane`` is a hardened block of 46.656 um by about
+125 um. It is placed eight times in one row along the south edge of
+``pjc_top``, lane 0 at the west, all in orientation R0, each with its SRAM in
+the 12 um channel on its west side. ADC words enter on the south edge,
+corrected words leave on the north edge, and the SRAM and the neighbor samples
+use the west and east edges. The lane routes signals on M2 to M6 and offers
+its supplies on M6.
+
+This page derives the lane's size, pins, power grid, scan chains and port
+budgets. The lane flow recomputes the height from every synthesis, so the
+figures below are those of the current netlist. You find the lane's scripts
+in ``flow/lane`` and their settings in ``flow/lane/settings.tcl``.
+
+Lane size
+---------
+
+The width is fixed by the strip: eight lanes and their channels must fit the
+470 um of the die, and 8 x (46.656 + 12) = 469.2 um. 46.656 um is a whole
+number of placement sites (0.054 um) and of M5 tracks (0.048 um). The height
+follows from the cell area of the synthesized netlist with its flops counted
+as the scan flops that replace them, at 58% starting utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - cells after synthesis
+     - 18,138, of which 4,765 registers
+   * - cell area after synthesis
+     - 2,846 um2
+   * - cell area with scan flops
+     - 3,191 um2
+   * - core width (die less 0.864 um a side)
+     - 44.928 um
+   * - core height at 58% (3,191 / 0.58 / 44.928)
+     - 122.5 um
+   * - die height (core plus 1.08 um a side, rounded up to 2.16 um)
+     - 125.28 um
+   * - starting utilization of the core
+     - 57.7%
+
+The die height is rounded to 2.16 um, a whole number of rows (0.27 um) and of
+M4 tracks (0.048 um), so that the lane's pins stay on the tracks of the top.
+
+Rows and taps
+-------------
+
+The core holds 448 rows of 832 sites. Taps stand every 25 um in each row,
+staggered between rows, with a tap cell at both ends of every row. Every cell
+is then within about 13 um of a tap along each of its wells, where the kit
+allows 30 um.
+
+Pins
+----
+
+Pins are placed by script, each on a track of its layer, and none under a
+power strap. You find their exact places in the lane's LEF view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order from west to east or from south to north
+   * - north
+     - M5
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``, ``scan_clk``,
+       ``core_rst_n``, ``cfg_enable``, ``cfg_clear``, ``cfg_correct``,
+       ``cfg_deskew_load``, ``cfg_deskew``, ``est``, ``ps_i``, ``ps_q``,
+       ``mark_seen``, ``eb_status``, ``core_clk`` at the centre, ``eq_valid``,
+       ``eq_data``
+   * - south
+     - M5
+     - ``adc_data[31:0]``, ``adc_mark``, ``rx_clk`` at the centre,
+       ``adc_data[63:32]``
+   * - west
+     - M4
+     - ``dm_rdata``, ``dm_wdata``, ``dm_valid``, level with the SRAM's pins
+   * - west
+     - M6
+     - ``nb_west_out`` and ``nb_west_in``, interleaved
+   * - east
+     - M6
+     - ``nb_east_in`` and ``nb_east_out``, interleaved
+
+The pins of the north and south edges are spread evenly over the edge, 1 um
+clear of each corner, so that each ADC pin lies under the capture flop that
+the placer pulls to it.
+
+SRAM pins
+~~~~~~~~~
+
+The SRAM (``fakeregfile_128x64``, 8.36 by 33.6 um) has its pins on one long
+edge on M4, ``rdata_out[i]`` at 0.060 + 0.144 i um from its bottom edge and
+``wdata_in[i]`` at 9.612 + 0.144 i um. The top must place SRAM k mirrored
+(MY) in lane k's channel, pins facing the lane, with its bottom edge at
+45.840 um above the lane's origin. That centres it on the lane, rounded to the
+M4 pitch. Each ``dm_rdata[i]`` and ``dm_wdata[i]`` pin of the lane then lies
+level with its SRAM pin, and every connection is one straight M4 wire across
+the gap of about 3.6 um. ``dm_valid`` comes from the top's delay-matching
+control and sits on M4 just above the SRAM.
+
+Neighbor pins
+~~~~~~~~~~~~~
+
+Neighbor samples cross the channels on M6, over the SRAMs, which block only
+M1 to M4. The west and east edges have the same 96 M6 slots, four tracks
+apart and centred on the lane's height. Slot 2j carries bit j westward
+(``nb_west_out[j]`` on the west edge, ``nb_east_in[j]`` on the east edge) and
+slot 2j+1 carries it eastward (``nb_east_out[j]`` on the east edge,
+``nb_west_in[j]`` on the west edge). Because all lanes stand at the same
+height, every neighbor connection is a straight M6 wire of 12 um. The slots
+serve 48 bits a side, the width at 13 taps. At 9 taps the upper 16 slot pairs
+stay empty, so a change of ``TAPS`` moves no pin.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Spacing
+     - Pitch
+   * - M1, M2
+     - rails along the rows
+     - 0.018 um
+     -
+     - 0.54 um (two rows)
+   * - M5
+     - vertical straps, VDD and VSS
+     - 0.120 um
+     - 0.072 um
+     - 5.4 um
+   * - M6
+     - horizontal straps, VDD and VSS
+     - 0.288 um
+     - 0.096 um
+     - 10.8 um
+
+The M5 straps keep every point of a rail within 2.7 um of a via stack, so the
+thin rails carry current over short distances only. The M6 straps are the
+lane's supply pins: the top lands its M7 straps on them over the whole lane,
+which feeds the lane everywhere from above and leaves the lane's own share of
+the static drop (1%) to the short paths from M6 down to the cells. The M6
+straps take about 6% of the M6 tracks.
+
+Scan chains
+-----------
+
+Flops are replaced by their scan twins after the floorplan (``DFFHQNx1`` to
+``x3`` by ``SDFHx1`` to ``x3``, which have the same QN and clock edge). The
+first stages of the five synchronizers (both pointers, the overflow flag,
+and the started, enable and clear flags) keep plain flops, and the four flops
+of the two reset synchronizers have no scan twin, so none of them is in a
+chain. The
+chains are stitched after global placement. Each tree is cut into two
+vertical strips of equal flop counts, and each chain runs down the west half
+of its strip and back up its east half, so that it starts and ends near the
+test pins on the north edge. The ASAP7 scan flop has only an inverting
+output, so every stage of a chain inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flops
+   * - 0, 1
+     - ``core_clk``
+     - 1,288 and 1,287
+   * - 2, 3
+     - ``rx_clk``
+     - 1,085 each
+
+Lane port budgets
+-----------------
+
+Budgets are counted from the mean clock arrival at the lane's registers, as
+the sign-off timing counts them, except the ADC budget, which is stated
+against ``rx_clk`` at the lane pin. Every core-domain port is registered on
+both sides, so each budget is the top's share of one period (888.9 ps), and
+the lane keeps the rest less the 27 ps setup uncertainty. The derivations
+assume the following at the slow corner with 5% derates: 60 ps
+clock-to-output of a top register, about 0.5 ps/um of buffered wire, 240 ps
+clock-to-output and 50 ps setup and hold at the SRAM, counted 10% worse
+because its Liberty has a typical view only, and 50 ps between the top's clock
+at a register or SRAM and the lane's mean, half the skew that the hierarchy
+allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Max (ps)
+     - Min (ps)
+     - Derivation
+   * - ``adc_data``, ``adc_mark``
+     - in
+     - 420
+     - 150
+     - the requirement, against ``rx_clk`` at the lane pin
+   * - ``est``, ``cfg_*``, ``dm_valid``
+     - in
+     - 300
+     - 0
+     - 60 clock-to-output, up to 250 um of strip wire (130), 50 clock offset
+       and 60 margin; the top launches no earlier than the lane's mean clock
+   * - ``dm_rdata``
+     - in
+     - 340
+     - 150
+     - 264 SRAM clock-to-output, 50 clock offset and 25 for the wire across
+       the gap; the minimum is 218 ps less 10% less the offset
+   * - ``nb_west_in``, ``nb_east_in``
+     - in
+     - 600
+     - 20
+     - lane 7's east samples: 264 from SRAM 0, about 540 um of wire (270) and
+       50 clock offset; a neighbor lane arrives sooner, by the output budget
+       below plus 10 ps of channel
+   * - ``ps_i``, ``ps_q``, ``mark_seen``, ``eb_status``
+     - out
+     - 250
+     - 0
+     - up to 250 um of strip wire (130), 30 setup and 50 clock offset, 40
+       margin
+   * - ``eq_data``, ``eq_valid``
+     - out
+     - 490
+     - 0
+     - the top's 400 ps output delay, 40 for the strip and the port buffer,
+       50 clock offset
+   * - ``dm_wdata``
+     - out
+     - 120
+     - -60
+     - 55 SRAM setup, 15 wire, 50 clock offset; the word must stay 60 ps past
+       the lane's mean clock for the SRAM's hold of 55 ps
+   * - ``nb_west_out``, ``nb_east_out``
+     - out
+     - 300
+     - -20
+     - the neighbor's 600 ps input budget less 10 ps of channel, from the
+       period; the word stays 20 ps past the clock for the neighbor's hold
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 266.7
+     - 0
+     - 30% of the period of the chain's tree
+   * - every data port in ``scan_shift``
+     - in, out
+     - 3000
+     - 0
+     - 30% of the 10 ns scan period
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
+5 fF, as the top's limits state. The timing views for the top are written
+without the drivers, because the top times the lane with its own.
+
+The bounds on the lane's crossings stand in its functional constraints, each
+with its reason: 700 ps from launch to the first synchronizer flop for both
+Gray pointer buses and for the overflow, started, enable and clear flags,
+700 ps from the buffer's rx_clk flops to the core read register, and 700 ps
+from ``core_rst_n`` to both reset synchronizers. None of them has a hold
+check.
