@@ -1,0 +1,125 @@
+# pjc_top placement
+
+set stage place
+set stage_input floorplan
+source flow/top/load.tcl
+source flow/common/scan.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Swap the top's flops for scan flops
+# The reset synchronizers' flops have an asynchronous reset and no scan twin, so they stay out of the chains
+swap_scan_flops {} scan_en
+global_connect
+check_supplies
+
+# Keep a unit's registers in a box of the strip; its logic follows them by wire length
+proc keep_in_region {name pattern box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  puts "place: $count registers of $name kept in their region"
+}
+
+# Lay out the strip as the plan has it
+# The register file goes to the west end, next to the AXI4-Lite pins. The deskew controller, the enable
+# sequencer and the delay-matching control each drive all eight lanes or SRAMs, so they go to the centre, with
+# the estimator round them; left alone they follow their settings to the register file
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strip_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set strip_bottom [expr {max($strip_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set unit_width [expr {round(30.0 * $units)}]
+set centre [expr {([$core xMin] + [$core xMax]) / 2}]
+keep_in_region register_file {^u_regfile\.} \
+  [list [$core xMin] $strip_bottom [expr {[$core xMin] + $unit_width}] [$core yMax]]
+keep_in_region control {^u_(deskew|sequencer|dm_ctrl)\.} \
+  [list [expr {$centre - $unit_width / 2}] $strip_bottom [expr {$centre + $unit_width / 2}] [$core yMax]]
+
+# Route the wrap paths high
+# Lane 7's east samples come from SRAM 0 at the far west, and lane 0's west samples from SRAM 7 through two
+# registers, each in one cycle across the die. Give those nets M6 and M7, whose lower resistance needs fewer repeaters
+set wrap_nets {}
+foreach {lane pins} {u_lane7 nb_east_in* u_lane0 nb_west_in*} {
+  foreach pin [get_pins $lane/$pins] {
+    lappend wrap_nets [get_nets -of_objects $pin]
+  }
+}
+foreach pin [get_pins -of_objects [get_cells {west_wrap*}]] {
+  if {![get_property $pin is_clock]} {
+    lappend wrap_nets [get_nets -of_objects $pin]
+  }
+}
+set_net_routing -layers M6-M7 [lsort -unique $wrap_nets]
+puts "place: [llength [lsort -unique $wrap_nets]] wrap nets kept to M6 and M7"
+
+# Place for timing and routability
+# The top's cells fill about a fifth of the strip. A density near the plan's 52% keeps each unit together and
+# leaves the rest of the strip to the nets that cross it
+set place_density 0.55
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+
+# Stitch the top's chains by location
+# scan_in[32] and [33] take the core tree's flops, west half and east half, and scan_in[34] the axi_clk tree's
+set scan_band 2.16
+stitch_chains core_clk {scan_in[32] scan_in[33]} {scan_out[32] scan_out[33]} $scan_band
+stitch_chains axi_clk {scan_in[34]} {scan_out[34]} $scan_band
+
+# Gate each chain end with scan_mode
+# scan_out must stay low in functional mode, so an AND gate stands between the last flop and the port
+proc gate_scan_output {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set chain_end [$port getNet]
+  set index [string map {"scan_out\[" "" "\]" ""} $port_name]
+  set gated [odb::dbNet_create $block scan_out_gated_$index]
+  $port disconnect
+  $port connect $gated
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$index]
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm Y] connect $gated
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $gate setLocation {*}[[$iterm getInst] getLocation]
+    }
+  }
+  $gate setPlacementStatus PLACED
+}
+foreach port {scan_out[32] scan_out[33] scan_out[34]} {
+  gate_scan_output $port
+}
+global_connect
+
+# Check the constraints now that every SI pin is driven
+source flow/top/constrained.tcl
+
+# Buffer the ports, then repair slew, load and long nets, the scan enable among them
+buffer_ports
+repair_design
+detailed_placement
+
+# Repair setup ahead of the clock tree
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+check_supplies
+
+save_stage place
+source flow/top/reports.tcl
