@@ -16,6 +16,7 @@ module pjc_lane_corr #(
   localparam int PRODUCT = 24;
   localparam int DIGITS = 12;
   localparam int BOOTH = 6;
+  localparam int PARTS = (NB + 1) / 2;
 
   // Derivative coefficients H_1 .. H_NB
   function automatic int coefficient(input int m);
@@ -44,25 +45,79 @@ module pjc_lane_corr #(
     return digit;
   endfunction
 
-  // Place of a coefficient digit among the derivative terms
-  function automatic int term_index(input int tap, input int position);
-    int index = 0;
+  function automatic int digit(input int tap, input int position);
+    return csd_digit(coefficient(tap), position);
+  endfunction
+
+  // Digits of one part of a column: a column of bit weight 2**position is cut into parts of two taps
+  function automatic int part_digit(input int tap, input int position, input int part);
+    int rank = 0;
+    for (int m = 1; m < tap; m++) begin
+      rank += (digit(m, position) != 0) ? 1 : 0;
+    end
+    return (digit(tap, position) != 0 && rank / 2 == part) ? digit(tap, position) : 0;
+  endfunction
+
+  // Sign of the first nonzero digit of a part, or 0 for an empty part
+  function automatic int part_sign(input int position, input int part);
     for (int m = 1; m <= NB; m++) begin
-      for (int k = 0; k < DIGITS; k++) begin
-        if (m < tap || (m == tap && k < position)) begin
-          index += (csd_digit(coefficient(m), k) != 0) ? 1 : 0;
+      if (part_digit(m, position, part) != 0) begin
+        return (part_digit(m, position, part) > 0) ? 1 : -1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int part_taps(input int position, input int part);
+    int count = 0;
+    for (int m = 1; m <= NB; m++) begin
+      count += (part_digit(m, position, part) != 0) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  // Taps whose difference a part adds (sign 1) or subtracts (sign -1), after its own sign
+  function automatic logic [5:0] part_mask(input int position, input int part, input int sign);
+    logic [5:0] mask = '0;
+    for (int m = 1; m <= NB; m++) begin
+      mask[m-1] = (part_sign(position, part) * part_digit(m, position, part) == sign);
+    end
+    return mask;
+  endfunction
+
+  // First part, by position and part, with the same digits up to its sign
+  function automatic int part_source(input int position, input int part);
+    for (int index = 0; index < position * PARTS + part; index++) begin
+      int j = index / PARTS;
+      int l = index % PARTS;
+      if (part_sign(j, l) != 0) begin
+        bit same = 1'b1;
+        for (int m = 1; m <= NB; m++) begin
+          if (part_sign(j, l) * part_digit(m, j, l) != part_sign(position, part) * part_digit(m, position, part)) begin
+            same = 1'b0;
+          end
+        end
+        if (same) begin
+          return index;
         end
       end
     end
-    return index;
+    return position * PARTS + part;
   endfunction
 
-  function automatic int negative_digits();
+  // Place of a part among the derivative terms
+  function automatic int term_index(input int position, input int part);
     int count = 0;
-    for (int m = 1; m <= NB; m++) begin
-      for (int k = 0; k < DIGITS; k++) begin
-        count += (csd_digit(coefficient(m), k) < 0) ? 1 : 0;
-      end
+    for (int index = 0; index < position * PARTS + part; index++) begin
+      count += (part_sign(index / PARTS, index % PARTS) != 0) ? 1 : 0;
+    end
+    return count;
+  endfunction
+
+  function automatic int negative_parts();
+    int count = 0;
+    for (int index = 0; index < DIGITS * PARTS; index++) begin
+      count += (part_sign(index / PARTS, index % PARTS) < 0) ? 1 : 0;
     end
     return count;
   endfunction
@@ -76,10 +131,10 @@ module pjc_lane_corr #(
     return (total * 255 + 128) / 256;
   endfunction
 
-  localparam int TERMS = term_index(NB + 1, 0) + 1;
+  localparam int TERMS = term_index(DIGITS, 0) + 1;
+  localparam int NEGATIVES = negative_parts();
 
   logic signed [7:0] x [TAPS];
-  logic signed [8:0] difference [1:NB];
   logic [ACC-1:0] term [TERMS];
   logic [ACC-1:0] term_sum;
   logic [ACC-1:0] term_carry;
@@ -115,26 +170,55 @@ module pjc_lane_corr #(
     end
   end
 
-  // Take central differences
-  always_ff @(posedge clk) begin
-    for (int m = 1; m <= NB; m++) begin
-      difference[m] <= 9'(x[NB+m]) - 9'(x[NB-m]);
-    end
-  end
+  // Sum the differences of each part
+  // Grouping the digits by bit weight, two taps at a time, lets repeated pairs share one sum. That moves
+  // part of the adder tree into the difference stage at almost no cost in registers.
+  for (genvar k = 0; k < DIGITS; k++) begin : g_column
+    for (genvar i = 0; i < PARTS; i++) begin : g_part
+      if (part_sign(k, i) != 0 && part_source(k, i) == k * PARTS + i) begin : g_sum
+        localparam int BITS = 9 + $clog2(part_taps(k, i));
+        localparam logic [5:0] PLUS = part_mask(k, i, 1);
+        localparam logic [5:0] MINUS = part_mask(k, i, -1);
 
-  // Weight the differences by the coefficient digits
-  // Negative digits take the complement, and the constant term adds back one for each of them and 128 for the rounding.
-  for (genvar m = 1; m <= NB; m++) begin : g_tap
-    for (genvar k = 0; k < DIGITS; k++) begin : g_digit
-      if (csd_digit(coefficient(m), k) > 0) begin : g_plus
-        assign term[term_index(m, k)] = ACC'(difference[m]) << k;
-      end else if (csd_digit(coefficient(m), k) < 0) begin : g_minus
-        assign term[term_index(m, k)] = ~(ACC'(difference[m]) << k);
+        logic signed [BITS-1:0] total;
+        logic signed [BITS-1:0] value;
+
+        always_comb begin
+          total = '0;
+          for (int m = 1; m <= NB; m++) begin
+            if (PLUS[m-1]) begin
+              total = total + BITS'(x[NB+m]) - BITS'(x[NB-m]);
+            end else if (MINUS[m-1]) begin
+              total = total - BITS'(x[NB+m]) + BITS'(x[NB-m]);
+            end
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          value <= total;
+        end
       end
     end
   end
 
-  assign term[TERMS-1] = ACC'(128 + negative_digits());
+  // Weight the part sums
+  // Negative parts take the complement, and the constant term adds back one for each of them and 128 for the rounding.
+  for (genvar k = 0; k < DIGITS; k++) begin : g_term
+    for (genvar i = 0; i < PARTS; i++) begin : g_part
+      if (part_sign(k, i) != 0) begin : g_used
+        localparam int SOURCE = part_source(k, i);
+        localparam int INDEX = term_index(k, i);
+
+        if (part_sign(k, i) > 0) begin : g_plus
+          assign term[INDEX] = ACC'(g_column[SOURCE / PARTS].g_part[SOURCE % PARTS].g_sum.value) << k;
+        end else begin : g_minus
+          assign term[INDEX] = ~(ACC'(g_column[SOURCE / PARTS].g_part[SOURCE % PARTS].g_sum.value) << k);
+        end
+      end
+    end
+  end
+
+  assign term[TERMS-1] = ACC'(128 + NEGATIVES);
 
   pjc_lane_csa #(.COUNT(TERMS), .WIDTH(ACC)) u_term_tree (
     .operand (term),
