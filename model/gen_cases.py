@@ -4,6 +4,7 @@
 import argparse
 import collections
 import pathlib
+import re
 import sys
 
 import numpy as np
@@ -13,6 +14,18 @@ import pjc_model as model  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES_DIR = ROOT / "tests" / "cases"
+
+
+# Take the derivative length from the RTL's package, the one place it is set
+def package_taps():
+    text = (ROOT / "rtl" / "pjc_pkg.sv").read_text()
+    found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", text)
+    if not found:
+        raise SystemExit("rtl/pjc_pkg.sv sets no TAPS")
+    return int(found.group(1))
+
+
+TAPS = package_taps()
 
 FRAME_RATE = 1.125e9
 MARK_PERIOD = 256
@@ -119,7 +132,7 @@ def expected_blocks(settings, stimulus):
     blocks = []
     for lock in LOCK_FRAMES:
         _, corrected = model.run(stimulus.frames, lock, settings["settle"], lp_shift,
-                                 kp, ki, trim, correct, first=lock + settings["settle"],
+                                 kp, ki, trim, correct, taps=TAPS, first=lock + settings["settle"],
                                  count=settings["expected"], sums=sums)
         blocks.append(corrected)
     return blocks
@@ -189,7 +202,7 @@ def write_top_case(name, settings, out):
         ("LOOP", f"0x{settings['loop']:04x}"),
         ("TRIM", f"0x{model.to_unsigned(settings['trim'], 5):02x} ({settings['trim']})"),
         ("CTRL", f"0x{settings['ctrl']:x}"),
-        ("TAPS", 9),
+        ("TAPS", TAPS),
         ("seed", settings["seed"]),
         ("tone amplitude (codes)", f"{settings['tone']:g}"),
         ("fixed delay (samples)", f"{settings['delay']:g}"),

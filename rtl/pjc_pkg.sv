@@ -3,7 +3,7 @@
 package pjc_pkg;
 
   // derivative length: odd, 5 to 13
-  localparam int TAPS = 9;
+  localparam int TAPS = 13;
 
   // neighbor samples beyond each lane edge
   localparam int NB = (TAPS - 1) / 2;
