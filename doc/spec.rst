@@ -447,6 +447,11 @@ flop, so that even the assertion reaches the logic on a clock edge. Only the
 synchronizers' own flops have an asynchronous reset, and they stay out of the
 scan chains.
 
+The logic behind a synchronizer therefore leaves reset on the fourth rising
+edge of its clock after the reset pin rises, and takes its first transfer on
+the fifth. A ``cfg_deskew_load`` or a configuration change that a lane sees
+before that edge, or while ``cfg_clear`` is high, is ignored.
+
 Datapath flops have no reset and are flushed by valid bits. The loop
 accumulators clear on reset and on every enable.
 
