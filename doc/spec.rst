@@ -85,8 +85,8 @@ each side. The read pointer goes to the ``rx_clk`` side in Gray code through
 its own ``pjc_sync``, so each lane has two Gray pointer buses. On the core side,
 ``eb_status[1]`` (underflow) is high while ``wsync - rptr`` modulo 64 is below
 1. On the write side, the overflow flag is high while ``wptr - rsync`` modulo
-64 is above 28, and it reaches ``eb_status[0]`` through a ``pjc_sync``. Both
-are low until the lane is started.
+64 is above 28, and it reaches ``eb_status[0]`` through a ``pjc_sync``. Both,
+and ``mark_seen``, are low until the lane is started.
 
 The buffer depth holds the worst case. The writer leads the reader by the
 synchronizer's latency (at most 3 core cycles), ``EB_BASE`` (4), the largest
@@ -392,7 +392,7 @@ Clocks
      - 1.7778 ns
      - ``core_clk`` divided by two in the chip, edge-aligned
    * - ``rx_clk0`` .. ``rx_clk7``
-     - 0.8889 ns nominal
+     - 0.8889 ns nominal, high for 45 to 55% of the period
      - asynchronous to ``core_clk`` and to each other
    * - ``scan_clk``
      - 10 ns
@@ -449,8 +449,10 @@ scan chains.
 
 The logic behind a synchronizer therefore leaves reset on the fourth rising
 edge of its clock after the reset pin rises, and takes its first transfer on
-the fifth. A ``cfg_deskew_load`` or a configuration change that a lane sees
-before that edge, or while ``cfg_clear`` is high, is ignored.
+the fifth. From then on a lane behaves exactly as a cleared lane with
+``cfg_enable`` low. A lane takes ``cfg_deskew_load`` only once it has seen
+``cfg_enable`` on an earlier edge, and ignores it while ``cfg_clear`` is high
+and in the cycle after it falls.
 
 Datapath flops have no reset and are flushed by valid bits. The loop
 accumulators clear on reset and on every enable.

@@ -18,7 +18,11 @@ module pjc_lane_tb;
   localparam int LAG_MIN = EB_BASE + 1;
   localparam int LAG_MAX = EB_BASE + 12;
   localparam int RESET_REACH = 4;
+  localparam int CLEAR_REACH = 3;
+  localparam int RELEASE_EDGE = 5;
   localparam real WATCHDOG_NS = 40000.0;
+  localparam real ADC_HOLD_NS = 0.150;
+  localparam real ADC_SETTLE_NS = 0.420;
 
   // Derivative coefficients by TAPS = 5, 7, 9, 11, 13
   localparam int TAP_TABLE [0:4][1:6] = '{
@@ -184,12 +188,17 @@ module pjc_lane_tb;
   endfunction
 
   // Each rising edge follows the nominal grid plus the current phase and a
-  // fresh jitter draw. The word changes on the falling edge, half a period
-  // clear of the capturing edge.
+  // fresh jitter draw. The ADC word is only held inside the input budget:
+  // it turns to noise ADC_HOLD_NS after the edge and the next word settles
+  // ADC_SETTLE_NS after it, so only a capture on the rising edge sees whole words.
   task automatic drive_rx_clock();
     real nominal_ns = rx_offset_ns;
     real rise_ns;
     real jitter_ns;
+    if (period_ns / 2.0 <= ADC_SETTLE_NS) begin
+      fail($sformatf("rx_clk half period %0.3f ns is inside the ADC input budget", period_ns / 2.0));
+      finish_run("period too short for the ADC window");
+    end
     forever begin
       if (rx_phase_ns < rx_phase_target_ns)
         rx_phase_ns = (rx_phase_ns + rx_slew_ns > rx_phase_target_ns) ? rx_phase_target_ns : rx_phase_ns + rx_slew_ns;
@@ -204,9 +213,13 @@ module pjc_lane_tb;
       rx_clk = 1'b1;
       if (rx_words > 0)
         capture_time[(rx_words - 1) % 65536] = $realtime;
-      #(period_ns / 2.0);
-      rx_clk = 1'b0;
+      #(ADC_HOLD_NS);
+      adc_data = {$urandom, $urandom};
+      adc_mark = 1'($urandom);
+      #(ADC_SETTLE_NS - ADC_HOLD_NS);
       launch_word();
+      #(period_ns / 2.0 - ADC_SETTLE_NS);
+      rx_clk = 1'b0;
       nominal_ns += period_ns;
     end
   endtask
@@ -367,6 +380,10 @@ module pjc_lane_tb;
   // Output checks
   bit monitor_on = 1'b0;
   int eq_dont_care_until = 0;
+  bit eq_first_open = 1'b0;
+  int eq_first_cycle = -1;
+  bit marks_forbidden = 1'b0;
+  int marks_forbidden_from = 0;
   int eq_checked = 0;
   int nb_checked = 0;
 
@@ -402,6 +419,16 @@ module pjc_lane_tb;
         expect_eq.delete(cycle);
       return;
     end
+    if (eq_first_open && eq_valid === 1'b1) begin
+      eq_first_open = 1'b0;
+      eq_first_cycle = cycle;
+    end
+    // Words offered before the lane takes its first one are not due
+    if (eq_first_open) begin
+      if (expect_eq.exists(cycle))
+        expect_eq.delete(cycle);
+      return;
+    end
     if (expect_eq.exists(cycle)) begin
       if (eq_valid !== 1'b1)
         fail($sformatf("eq_valid low, expected word %h", expect_eq[cycle]));
@@ -416,6 +443,11 @@ module pjc_lane_tb;
   endfunction
 
   function automatic void check_neighbors();
+    if (eq_first_open && expect_west_out.exists(cycle)) begin
+      expect_west_out.delete(cycle);
+      expect_east_out.delete(cycle);
+      return;
+    end
     if (expect_west_out.exists(cycle)) begin
       if (nb_west_out !== expect_west_out[cycle])
         fail($sformatf("nb_west_out %h, expected %h", nb_west_out, expect_west_out[cycle]));
@@ -426,6 +458,17 @@ module pjc_lane_tb;
       expect_west_out.delete(cycle);
       expect_east_out.delete(cycle);
     end
+  endfunction
+
+  function automatic void check_marks();
+    if (marks_forbidden && cycle >= marks_forbidden_from && mark_seen !== 1'b0)
+      fail($sformatf("mark_seen %b before the start load", mark_seen));
+  endfunction
+
+  // Markers must stay off from a clear or reset until the next start load
+  function automatic void forbid_marks(int delay);
+    marks_forbidden = 1'b1;
+    marks_forbidden_from = cycle + delay;
   endfunction
 
   function automatic void check_status();
@@ -525,6 +568,7 @@ module pjc_lane_tb;
       check_eq();
       check_neighbors();
       check_status();
+      check_marks();
       check_sequence();
       check_mixer();
       check_idle();
@@ -551,6 +595,7 @@ module pjc_lane_tb;
     drop_schedule();
     #(period_ns * 0.21);
     core_rst_n = 1'b0;
+    forbid_marks(RESET_REACH);
     #(period_ns * length);
     core_rst_n = 1'b1;
     @(cycle_done);
@@ -559,6 +604,7 @@ module pjc_lane_tb;
   task automatic clear_lane();
     cfg_enable = 1'b0;
     cfg_clear = 1'b1;
+    forbid_marks(CLEAR_REACH);
     wait_cycles(CLEAR_CYCLES);
     cfg_clear = 1'b0;
   endtask
@@ -571,10 +617,11 @@ module pjc_lane_tb;
     cfg_deskew_load = 1'b0;
   endtask
 
-  task automatic start_lane(int offset);
+  task automatic start_lane(int offset, int hold = START_CYCLES);
     cfg_enable = 1'b1;
-    wait_cycles(START_CYCLES);
+    wait_cycles(hold);
     load_pointer(offset);
+    marks_forbidden = 1'b0;
     wait_cycles(LOAD_SETTLE);
     if (word_mode == WORDS_TAGGED) begin
       seq_first = 1'b1;
@@ -745,11 +792,86 @@ module pjc_lane_tb;
                          stepback_latency));
   endtask
 
+  // Measure how many cycles after the edge that first takes cfg_enable the
+  // first word comes out, with a word offered in every cycle
+  task automatic measure_enable_latency(output int latency);
+    int enabled;
+    stop_lane();
+    drop_schedule();
+    wait_cycles(6);
+    stream_random_lines(60);
+    eq_first_open = 1'b1;
+    eq_first_cycle = -1;
+    wait_cycles(4);
+    cfg_enable = 1'b1;
+    enabled = cycle + 1;
+    wait_cycles(30);
+    require(eq_first_cycle >= 0, "no word came out after the enable");
+    latency = eq_first_cycle - enabled;
+    $display("[%s] enable taken on edge %0d, first word out in cycle %0d", test_name, enabled, eq_first_cycle);
+    wait_cycles(40);
+  endtask
+
+  // Hold cfg_enable, a load and a word in every cycle across the release of
+  // core_rst_n. The lane must ignore all of it up to the fourth edge and take
+  // cfg_enable on the fifth, so its first word comes out as long after that
+  // edge as after an enable of a cleared lane, and the next load is a start load.
+  task automatic release_round(int round, int enable_latency);
+    int released;
+    int earlier;
+    int first_line;
+    int line_count = RESET_CYCLES + 80;
+    stop_lane();
+    drop_schedule();
+    wait_cycles(4);
+
+    // Assert the reset, then offer everything while it holds
+    #(period_ns * 0.21);
+    core_rst_n = 1'b0;
+    forbid_marks(RESET_REACH);
+    wait_cycles(RESET_REACH);
+    cfg_enable = 1'b1;
+    cfg_deskew = 5'd18;
+    cfg_deskew_load = 1'b1;
+    earlier = eq_checked;
+    first_line = cycle + 2;
+    stream_random_lines(line_count);
+    eq_first_open = 1'b1;
+    eq_first_cycle = -1;
+    wait_cycles(RESET_CYCLES - RESET_REACH);
+
+    // Release at a different point of the core cycle in each round
+    @(posedge core_clk);
+    #(period_ns * (0.12 + 0.3 * round));
+    core_rst_n = 1'b1;
+    released = cycle;
+
+    // Keep the load up to the fourth edge
+    do
+      @(cycle_done);
+    while (cycle < released + RELEASE_EDGE - 1);
+    cfg_deskew_load = 1'b0;
+    $display("[%s] release round %0d: core_rst_n rose after edge %0d, load held to edge %0d", test_name, round,
+             released, cycle);
+
+    start_lane(18);
+    wait_cycles(line_count + 20);
+    require(eq_first_cycle == released + RELEASE_EDGE + enable_latency,
+            $sformatf("first word out in cycle %0d, expected %0d (enable on edge %0d after the release)",
+                      eq_first_cycle, released + RELEASE_EDGE + enable_latency, RELEASE_EDGE));
+    require(eq_checked - earlier == first_line + line_count + 8 - eq_first_cycle,
+            $sformatf("%0d words came out after the release", eq_checked - earlier));
+  endtask
+
   // reset: core_rst_n alone in mid-traffic at its minimum length, at six
-  // points of the core cycle and six phases of rx_clk
+  // points of the core cycle and six phases of rx_clk, then the edge on
+  // which the lane leaves reset
   task automatic run_reset();
     int asserted;
     int earlier;
+    int enable_latency;
+    mark_period = 5;
+    mark_phase = 2;
     bring_up();
     rx_slew_ns = 0.02;
     for (int round = 0; round < 6; round++) begin
@@ -765,6 +887,7 @@ module pjc_lane_tb;
       // Keep the inputs active through the reset, which alone must stop the lane
       #(period_ns * (0.05 + 0.17 * round));
       core_rst_n = 1'b0;
+      forbid_marks(RESET_REACH);
       asserted = cycle;
       eq_dont_care_until = asserted + RESET_REACH;
       drop_expectations_from(asserted, asserted + 1);
@@ -803,13 +926,33 @@ module pjc_lane_tb;
       require(eq_checked - earlier == 200, $sformatf("%0d of 200 words after the restart", eq_checked - earlier));
     end
     require(idle_checked >= 6 * 35, "the lane was not idle after each reset");
+
+    measure_enable_latency(enable_latency);
+    for (int round = 0; round < 3; round++)
+      release_round(round, enable_latency);
     finish_run($sformatf("%0d corrected words, %0d ordered ADC words", eq_checked, seq_count));
+  endtask
+
+  // Clear with loads in its first, middle and last cycles, all to be ignored
+  task automatic clear_with_loads();
+    cfg_enable = 1'b0;
+    cfg_clear = 1'b1;
+    forbid_marks(CLEAR_REACH);
+    for (int index = 0; index < CLEAR_CYCLES; index++) begin
+      cfg_deskew_load = index == 0 || index == CLEAR_CYCLES / 2 || index == CLEAR_CYCLES - 1;
+      cfg_deskew = 5'd7;
+      wait_cycles(1);
+    end
+    cfg_deskew_load = 1'b0;
+    cfg_clear = 1'b0;
   endtask
 
   // enable: disable in mid-traffic, then a clear makes the next load a start load
   task automatic run_enable();
     int dropped;
     int earlier;
+    mark_period = 3;
+    mark_phase = 1;
     bring_up();
     stream_random_lines(500);
     wait_cycles(200);
@@ -835,9 +978,10 @@ module pjc_lane_tb;
     idle_random = 1'b1;
     require(idle_checked >= 90, "the lane was not idle after the disable");
 
-    // Without a clear this load would step back by 18 and repeat 17 words
-    clear_lane();
-    start_lane(18);
+    // Without a clear this load would step back by 18 and repeat 17 words.
+    // The long hold walks the read side over stale marker words first.
+    clear_with_loads();
+    start_lane(18, 64);
     stream_random_lines(300);
     wait_cycles(320);
     require(eq_checked - earlier == 300, $sformatf("%0d of 300 words after the new enable", eq_checked - earlier));

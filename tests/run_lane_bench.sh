@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-build=build/bench_lane/bench
+build=${LANE_BENCH_BUILD:-build/bench_lane/bench}
 runs=(
   "+test=filter"
   "+test=wander"
