@@ -13,6 +13,9 @@ QUIET := awk '!/^\[INFO|^read |^wrote |generated-by/ { print; fflush() }'
 LANE_ENV := RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(LANE_DIR)/reports
 LANE_COMMON := flow/common/asap7.tcl flow/common/stage.tcl flow/lane/settings.tcl
 LANE_LIBERTY := $(shell tclsh <<< 'source flow/common/asap7.tcl; puts [kit_liberty slow]')
+KLAYOUT ?= klayout
+KIT_GDS_ARGS := $(shell tclsh <<< 'source flow/common/asap7.tcl; \
+  puts "-rd tech_file=$$kit_layer_map -rd \"lef_files=[concat $$kit_tech_lef $$kit_cell_lefs]\" -rd \"cell_gds=$$kit_cell_gds\""')
 
 # Run one layout stage: $(1) script, $(2) database it writes
 define lane_stage
@@ -63,9 +66,37 @@ $(LANE_DIR)/%.v: $(LANE_DIR)/%.odb flow/lane/netlist.tcl
 	@echo "== lane netlist of $*"
 	@STAGE=$* $(LANE_ENV) $(LAYPNR) -no_splash -exit flow/lane/netlist.tcl 2>&1 | $(QUIET)
 
+# Clock tree, routing, timing ECO and fill
+$(LANE_DIR)/4_1_cts.odb: flow/lane/cts.tcl flow/lane/reports.tcl $(LANE_COMMON) $(LANE_SDC) $(LANE_DIR)/3_3_place.odb
+	$(call lane_stage,cts,4_1_cts)
+$(LANE_DIR)/4_2_repair.odb: flow/lane/cts_repair.tcl flow/lane/reports.tcl $(LANE_COMMON) $(LANE_SDC) \
+  $(LANE_DIR)/4_1_cts.odb
+	$(call lane_stage,cts_repair,4_2_repair)
+$(LANE_DIR)/5_1_grt.odb: flow/lane/global_route.tcl $(LANE_COMMON) $(LANE_DIR)/4_2_repair.odb
+	$(call lane_stage,global_route,5_1_grt)
+$(LANE_DIR)/5_2_route.odb: flow/lane/detail_route.tcl $(LANE_COMMON) $(LANE_DIR)/5_1_grt.odb
+	$(call lane_stage,detail_route,5_2_route)
+$(LANE_DIR)/5_3_eco.odb: flow/lane/eco.tcl $(LANE_COMMON) $(LANE_DIR)/5_2_route.odb
+	$(call lane_stage,eco,5_3_eco)
+$(LANE_DIR)/6_final.odb: flow/lane/final.tcl flow/lane/reports.tcl $(LANE_COMMON) $(LANE_DIR)/5_3_eco.odb
+	$(call lane_stage,final,6_final)
+
+# GDS, streamed by KLayout from the final DEF with the kit's layer map and cell layouts
+# The final stage writes the DEF beside its database, so the rule follows the database.
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.odb flow/common/gds.py flow/common/asap7.tcl
+	@echo "== lane GDS, log in $(LANE_DIR)/logs/6_final.gds.log"
+	@$(KLAYOUT) -zz -r flow/common/gds.py $(KIT_GDS_ARGS) -rd def_file=$(LANE_DIR)/6_final.def -rd gds_file=$@ \
+	  -rd top_cell=pjc_lane \
+	  > $(LANE_DIR)/logs/6_final.gds.log 2>&1 || { tail -n 20 $(LANE_DIR)/logs/6_final.gds.log; exit 1; }
+	@tail -n 1 $(LANE_DIR)/logs/6_final.gds.log
+
 lane-synth: $(LANE_DIR)/1_synth.v
 lane-floorplan: $(LANE_DIR)/2_4_scan.odb
 lane-place: $(LANE_DIR)/3_3_place.odb
+lane-cts: $(LANE_DIR)/4_2_repair.odb
+lane-route: $(LANE_DIR)/5_3_eco.odb
+lane-final: $(LANE_DIR)/6_final.odb
+lane-gds: $(LANE_DIR)/6_final.gds
 
 # Equivalence of the synthesized netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real folder
@@ -104,9 +135,9 @@ lane-early: $(LANE_DIR)/3_2_stitch.odb
 ci-lane: $(LANE_DIR)/3_2_stitch.odb
 	@$(MAKE) --no-print-directory lane-eqcheck lane-eqcheck-placed lane-early
 
-# Views of the placed lane for the top, each corner in a session of its own
+# Views of the routed lane for the top, each corner in a session of its own
 LANE_VIEWS := $(LANE_DIR)/views/pjc_lane.lef $(foreach corner,slow typ fast,$(LANE_DIR)/views/pjc_lane_$(corner).lib)
-$(LANE_DIR)/views/pjc_lane_%.lib: $(LANE_DIR)/3_3_place.odb flow/lane/views.tcl $(LANE_SDC)
+$(LANE_DIR)/views/pjc_lane_%.lib: $(LANE_DIR)/6_final.odb flow/lane/views.tcl $(LANE_SDC)
 	@echo "== lane view, $* corner"
 	@CORNER=$* $(LANE_ENV) $(LAYPNR) -no_splash -exit flow/lane/views.tcl 2>&1 \
 	  | tee $(LANE_DIR)/logs/views_$*.log | $(QUIET)
@@ -114,9 +145,14 @@ $(LANE_DIR)/views/pjc_lane.lef: $(LANE_DIR)/views/pjc_lane_slow.lib
 lane-views: $(LANE_VIEWS)
 
 # Pictures of the layout stages, drawn from their DEF
-LANE_IMAGES := $(foreach stage,2_4_scan 3_3_place,$(LANE_DIR)/$(stage).png)
+LANE_IMAGES := $(foreach stage,2_4_scan 3_3_place 4_1_cts 6_final,$(LANE_DIR)/$(stage).png)
 $(LANE_DIR)/%.png: $(LANE_DIR)/%.odb flow/common/image.tcl
 	@echo "== lane picture of $*"
 	@DEF=$(LANE_DIR)/$*.def IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/image.tcl 2>&1 \
 	  | tee $(LANE_DIR)/logs/$*.image.log | $(QUIET)
 lane-images: $(LANE_IMAGES)
+
+# Whole sign-off of the lane, on the final layout, its GDS and the synthesized netlist
+lane-signoff: $(LANE_DIR)/6_final.gds $(LANE_DIR)/1_synth.v
+	@echo "== lane sign-off, report in build/signoff/pjc_lane"
+	@$(SIGNOFF) run signoff/pjc_lane.toml -j $(THREADS) 2>&1 | tail -n 40

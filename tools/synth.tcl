@@ -1,8 +1,27 @@
 # Synthesis
 
-# Read the words: TOP OUT_DIR SDC THREADS, then the options and files for read_rtl
+# Read the words: TOP OUT_DIR SDC THREADS, then the files, each black box given as -blackbox MODULE among them
 lassign $argv top out_dir sdc threads
-set sources [lrange $argv 4 end]
+set sources {}
+set black_boxes {}
+set words [lrange $argv 4 end]
+while {[llength $words]} {
+  set words [lassign $words word]
+  if {$word eq "-blackbox"} {
+    if {![llength $words]} {
+      error "synthesis: -blackbox names no module"
+    }
+    set words [lassign $words module]
+    lappend black_boxes -blackbox $module
+  } elseif {[string match -* $word]} {
+    error "synthesis: unknown word $word"
+  } else {
+    lappend sources $word
+  }
+}
+if {[llength $black_boxes]} {
+  puts "synthesis: black boxes [join [lmap {flag module} $black_boxes { set module }] {, }]"
+}
 file mkdir $out_dir
 source flow/common/asap7.tcl
 set_thread_count $threads
@@ -24,7 +43,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$sources
+read_rtl -top $top {*}$black_boxes {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Derate late paths 5% over the layout's, so that the netlist keeps room for the clock tree and the routes
