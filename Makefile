@@ -19,17 +19,22 @@ endif
 LANE_SDC := $(wildcard constraints/pjc_lane/*.sdc)
 LANE_DIR := build/pjc_lane
 
-.PHONY: help ci ci-lane lane-synth lane-floorplan lane-place lane-eqcheck lane-views lane-images \
-  lane-early clean-lane
+.PHONY: help ci ci-lane lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-gds \
+  lane-eqcheck lane-views lane-images lane-early lane-signoff clean-lane
 
 help:
 	@echo "make lane-synth       synthesize the lane"
 	@echo "make lane-floorplan   floorplan, pins, taps, power grid and scan swap"
 	@echo "make lane-place       global placement, scan stitch and placement with a timing report"
+	@echo "make lane-cts         clock trees, then setup and hold repair at the slow and fast corners"
+	@echo "make lane-route       global and detailed routing, and the timing ECO on the routed lane"
+	@echo "make lane-final       fill, the final database and DEF, with timing on extracted wires"
+	@echo "make lane-gds         GDS of the final lane"
 	@echo "make lane-eqcheck     prove the synthesized lane equal to its RTL"
-	@echo "make lane-views       abstract LEF and Liberty of the placed lane for the top"
+	@echo "make lane-views       abstract LEF and Liberty of the routed lane for the top"
 	@echo "make lane-images      pictures of the lane's layout stages"
 	@echo "make lane-early       early sign-off of the lane's constraints and taps"
+	@echo "make lane-signoff     the whole sign-off of the routed lane"
 	@echo "make ci-lane          the lane's continuous-integration run"
 
 ci: ci-lane
@@ -41,4 +46,4 @@ clean-lane:
 include tools/flow.mk tools/sim.mk
 
 # Top level, once its flow exists
--include tools/top.mk flow/top.mk
+-include tools/top.mk flow/top.mk flow/checks.mk tools/checks.mk flow/ci.mk

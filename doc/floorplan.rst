@@ -2,15 +2,15 @@ Oleron-PJC floorplan
 ====================
 
 The lane partition ``pjc_lane`` is a hardened block of 46.656 um by about
-125 um. It is placed eight times in one row along the south edge of
+130 um. It is placed eight times in one row along the south edge of
 ``pjc_top``, lane 0 at the west, all in orientation R0, each with its SRAM in
 the 12 um channel on its west side. ADC words enter on the south edge,
 corrected words leave on the north edge, and the SRAM and the neighbor samples
 use the west and east edges. The lane routes signals on M2 to M6 and offers
 its supplies on M6.
 
-This page derives the lane's size, pins, power grid, scan chains and port
-budgets. The lane flow recomputes the height from every synthesis, so the
+This page derives the lane's size, pins, power grid, scan chains, clock
+trees and port budgets, and tells how the lane is routed. The lane flow recomputes the height from every synthesis, so the
 figures below are those of the current netlist. You find the lane's scripts
 in ``flow/lane`` and their settings in ``flow/lane/settings.tcl``.
 
@@ -28,20 +28,20 @@ as the scan flops that replace them, at 58% starting utilization.
 
    * - Figure
      - Value
-   * - cells after synthesis
-     - 18,138, of which 4,765 registers
+   * - cells after synthesis (13 taps)
+     - 18,343, of which 5,093 registers
    * - cell area after synthesis
-     - 2,846 um2
+     - 2,906 um2
    * - cell area with scan flops
-     - 3,191 um2
+     - 3,276 um2
    * - core width (die less 0.864 um a side)
      - 44.928 um
-   * - core height at 58% (3,191 / 0.58 / 44.928)
-     - 122.5 um
+   * - core height at 58% (3,276 / 0.58 / 44.928)
+     - 125.7 um
    * - die height (core plus 1.08 um a side, rounded up to 2.16 um)
-     - 125.28 um
+     - 129.6 um
    * - starting utilization of the core
-     - 57.7%
+     - 57.2%
 
 The die height is rounded to 2.16 um, a whole number of rows (0.27 um) and of
 M4 tracks (0.048 um), so that the lane's pins stay on the tracks of the top.
@@ -49,7 +49,7 @@ M4 tracks (0.048 um), so that the lane's pins stay on the tracks of the top.
 Rows and taps
 -------------
 
-The core holds 448 rows of 832 sites. Taps stand every 25 um in each row,
+The core holds 472 rows of 832 sites. Taps stand every 25 um in each row,
 staggered between rows, with a tap cell at both ends of every row. Every cell
 is then within about 13 um of a tap along each of its wells, where the kit
 allows 30 um.
@@ -98,7 +98,7 @@ The SRAM (``fakeregfile_128x64``, 8.36 by 33.6 um) has its pins on one long
 edge on M4, ``rdata_out[i]`` at 0.060 + 0.144 i um from its bottom edge and
 ``wdata_in[i]`` at 9.612 + 0.144 i um. The top must place SRAM k mirrored
 (MY) in lane k's channel, pins facing the lane, with its bottom edge at
-45.840 um above the lane's origin. That centres it on the lane, rounded to the
+48.000 um above the lane's origin. That centres it on the lane, rounded to the
 M4 pitch. Each ``dm_rdata[i]`` and ``dm_wdata[i]`` pin of the lane then lies
 level with its SRAM pin, and every connection is one straight M4 wire across
 the gap of about 3.6 um. ``dm_valid`` comes from the top's delay-matching
@@ -114,8 +114,13 @@ apart and centred on the lane's height. Slot 2j carries bit j westward
 slot 2j+1 carries it eastward (``nb_east_out[j]`` on the east edge,
 ``nb_west_in[j]`` on the west edge). Because all lanes stand at the same
 height, every neighbor connection is a straight M6 wire of 12 um. The slots
-serve 48 bits a side, the width at 13 taps. At 9 taps the upper 16 slot pairs
-stay empty, so a change of ``TAPS`` moves no pin.
+serve 48 bits a side, the width at 13 taps, so a smaller ``TAPS`` leaves the
+upper slot pairs empty and moves no pin.
+
+At 13 taps the sixth derivative coefficient rounds to 0, so the lane reads
+neither the outermost west sample (``nb_west_in[7:0]``) nor the outermost east
+sample (``nb_east_in[47:40]``). The pins stay, because the interface fixes the
+width, and they drive nothing inside the lane.
 
 Power grid
 ----------
@@ -174,10 +179,115 @@ output, so every stage of a chain inverts.
      - Flops
    * - 0, 1
      - ``core_clk``
-     - 1,288 and 1,287
+     - 1,452 and 1,451
    * - 2, 3
      - ``rx_clk``
      - 1,085 each
+
+Clock trees
+-----------
+
+The lane has two trees. The core tree starts at the ``core_clk`` pin, which
+feeds the root clock gate and the eight ungated control flops. The gate is
+placed at the centre of the flops that it drives. The receive tree starts at
+the scan mux behind the ``rx_clk`` pin. The mux, the receive gate and the
+eight ungated receive flops stand in the first rows above that pin on the
+south edge, next to the capture flops, so ``rx_clk`` does not climb to the
+middle of the lane and back.
+
+The builder balances each tree over its gated and ungated flops, with
+clusters of at most 24 flops within 20 um and clock wires priced as M5. It
+puts buffers between the ``rx_clk`` pin and the mux, which is a micron away,
+and the flow takes them out again. Each clock pin that meets logic (``rx_clk``
+and ``scan_clk`` at the mux) then gets one ``BUFx12_ASAP7_75t_R`` at the pin.
+``scan_en`` reaches its 5,073 scan flops through the buffer tree that repair
+builds after placement.
+
+The final layout gives these latencies from the lane pin, midway between the
+early and late arrival with the 5% derates, as the port budgets count them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Corner
+     - Flops
+     - Latency (ps)
+     - Spread (ps)
+     - Target
+   * - ``core_clk``
+     - slow
+     - 2,912
+     - 179 to 191
+     - 11.7
+     - 240 ps, 80 ps spread
+   * - ``core_clk``
+     - fast
+     - 2,912
+     - 95 to 104
+     - 9.3
+     -
+   * - ``rx_clk``
+     - slow
+     - 2,181
+     - 204 to 218
+     - 14.4
+     - 250 ps
+   * - ``rx_clk`` capture flops
+     - slow
+     - 65
+     - 206 to 213
+     - 6.5
+     - 80 ps spread
+   * - ``rx_clk``
+     - fast
+     - 2,181
+     - 114 to 120
+     - 6.1
+     -
+
+You find these figures for every run in ``reports/6_final.tree.txt`` of the
+lane's build folder.
+
+Timing repair and routing
+-------------------------
+
+Before the first repair, every data port gets a ``BUFx4_ASAP7_75t_R`` at its
+pin unless a buffer or inverter already meets it there, so that the top's
+wire sees one known cell. ``scan_en`` and ``scan_mode`` are held constant in
+both modes and keep the buffer trees that repair builds.
+
+From the clock tree on, every stage times the lane in both modes at the slow
+and the fast corner, with the port budgets counted from each mode's mean clock
+arrival. Setup is repaired with 20 ps in hand behind the tree and 10 ps at
+global route. Hold is padded 10 ps past zero at both corners and in both
+modes, because hold inside the lane reads 4 to 6 ps worse in flat timing at
+the top.
+
+Scan shift needs hold cells that the functional mode does not. In shift the
+receive tree is fed from the ``scan_clk`` pin on the north edge, across the
+whole lane to the mux, so it comes later than the core tree. Paths from the
+core tree into the receive tree, the read pointer and the control flags into
+their synchronizers among them, and the ADC inputs, whose minimum delay counts
+from the mean of both trees, are padded for that. About 1,450 hold cells
+stand in the final lane, 7% of its cells.
+
+Signals route on M2 to M6 and clocks on M4 to M6. Global routing stops on any
+overflow, and detailed routing on any violation that the router leaves. A
+timing ECO stage then extracts the routed wires and repairs only where they
+miss, routing the changed nets again. Fill cells of all three threshold
+flavors close every row.
+
+Views for the top
+-----------------
+
+The top reads an abstract LEF and one Liberty file for each corner (slow,
+typical, fast), all written from the final layout and its extracted wires.
+Each Liberty file is written in a session that loads its corner alone, from
+the functional constraints without the port drivers, because the top times
+the lane with its own drivers. The LEF keeps the pins on M4, M5 and M6 where
+they are, and blocks M1 to M6 over the whole lane, so the top routes over the
+lane on M7 only.
 
 Lane port budgets
 -----------------

@@ -30,6 +30,7 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
+set rx_edge [at_mean_arrival rx_clk]
 
 # ADC inputs
 # The ADC budget is stated against rx_clk at this lane's own pin, so it takes no reference pin
@@ -75,12 +76,12 @@ set core_chain_outputs [get_ports {scan_out[0] scan_out[1]}]
 set rx_chain_outputs [get_ports {scan_out[2] scan_out[3]}]
 set_input_delay {*}$core_edge -max $scan_delay $core_chain_inputs
 set_input_delay {*}$core_edge -min 0 $core_chain_inputs
-set_input_delay -clock rx_clk -max $scan_delay $rx_chain_inputs
-set_input_delay -clock rx_clk -min 0 $rx_chain_inputs
+set_input_delay {*}$rx_edge -max $scan_delay $rx_chain_inputs
+set_input_delay {*}$rx_edge -min 0 $rx_chain_inputs
 set_output_delay {*}$core_edge -max $scan_delay $core_chain_outputs
 set_output_delay {*}$core_edge -min 0 $core_chain_outputs
-set_output_delay -clock rx_clk -max $scan_delay $rx_chain_outputs
-set_output_delay -clock rx_clk -min 0 $rx_chain_outputs
+set_output_delay {*}$rx_edge -max $scan_delay $rx_chain_outputs
+set_output_delay {*}$rx_edge -min 0 $rx_chain_outputs
 
 # Crossings
 # Every bound below runs from the launching flop to the first synchronizer stage or the reading register.

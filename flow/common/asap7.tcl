@@ -3,6 +3,8 @@
 set kit_dir [file join $::env(FLOW_HOME) platforms asap7]
 set kit_tech_lef [file join $kit_dir lef asap7_tech_1x_201209.lef]
 set kit_cell_lefs [lmap flavor {R L SL} { file join $kit_dir lef asap7sc7p5t_28_${flavor}_1x_220121a.lef }]
+set kit_cell_gds [lmap flavor {R L SL} { file join $kit_dir gds asap7sc7p5t_28_${flavor}_220121a.gds }]
+set kit_layer_map [file join $kit_dir KLayout asap7.lyt]
 set kit_rc_script [file join $kit_dir setRC.tcl]
 set kit_rcx_rules [file join $kit_dir rcx_patterns.rules]
 set kit_site asap7sc7p5t

@@ -7,6 +7,19 @@ read_lef $kit_tech_lef
 foreach file $kit_cell_lefs {
   read_lef $file
 }
+
+# Read the blocks' views named by BLOCK_LEFS, for a level that places blocks
+if {[info exists ::env(BLOCK_LEFS)]} {
+  foreach file $::env(BLOCK_LEFS) {
+    read_lef $file
+  }
+}
 read_def $::env(DEF)
-save_image -resolution 0.05 $::env(IMAGE)
+
+# Draw at IMAGE_RESOLUTION um a pixel, 0.05 unless given
+set resolution 0.05
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(IMAGE)
 puts "Wrote $::env(IMAGE)"

@@ -8,6 +8,13 @@ read_kit
 open_stage 3_2_stitch $func_sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Give every data port a buffer at its pin, so that the top meets one known cell on each
+# Repairs keep these buffers, because the port budgets and the top's timing views count on them.
+foreach port [bare_ports [concat $clock_ports $constant_ports]] {
+  set_dont_touch [get_cells [[buffer_port $port $port_buffer] getName]]
+}
+global_connect
+
 # Buffer long and heavy nets, the scan enable among them, then legalize
 estimate_parasitics -placement
 repair_design

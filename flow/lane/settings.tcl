@@ -6,6 +6,7 @@ set reports_dir $::env(REPORTS_DIR)
 file mkdir $reports_dir
 set func_sdc constraints/pjc_lane/func.sdc
 set shift_sdc constraints/pjc_lane/scan_shift.sdc
+set lane_modes [dict create func $func_sdc scan_shift $shift_sdc]
 
 # Floorplan
 # The width keeps eight lanes and their 12 um channels inside the 470 um strip.
@@ -41,9 +42,39 @@ set rail_width 0.018
 set m5_strap {width 0.120 spacing 0.072 pitch 5.400 offset 1.188}
 set m6_strap {width 0.288 spacing 0.096 pitch 10.800 offset 2.412}
 
+# Port buffers
+# scan_en and scan_mode are held constant in both modes and keep the buffer trees that repair builds.
+set clock_ports {core_clk rx_clk scan_clk}
+set constant_ports {scan_en scan_mode}
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_port_buffer BUFx12_ASAP7_75t_R
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
 
 # Placement
 set place_density 0.62
+
+# Clock tree
+set core_gate_name u_ctrl.u_core_gate.u_icg
+set rx_gate_name u_ctrl.u_rx_gate.u_icg
+set root_row_offset 1.08
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_cluster_size 24
+set clock_cluster_diameter 20
+
+# Timing repair
+# Hold is padded 10 ps past zero, because the lane's hold reads 4 to 6 ps worse in flat timing at the top.
+set cts_setup_margin 20
+set slew_margin 10
+set cap_margin 10
+set hold_margin 10
+set route_setup_margin 10
+
+# The ECO on the routed lane pads hold by 5 ps only, so that it touches few routed nets
+set eco_hold_margin 5
+
+# Fill
+set fill_cells [concat {*}[lmap flavor {R L SL} { list FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }]]

@@ -12,13 +12,16 @@ read_kit $role
 
 # Leave the port drivers out of the constraints, since the top times the lane with its own
 set ::sdc_views 1
-open_stage 3_3_place $func_sdc
-estimate_parasitics -placement
+open_stage 6_final
+read_constraints_on_tree $func_sdc [file join $reports_dir views_$role.sdc.log]
+
+# Time the routed wires as extracted
+read_spef [file join $results_dir 6_final.spef]
 
 write_timing_model -library_name pjc_lane_$role -cell_name $design [file join $views_dir pjc_lane_$role.lib]
 puts "Wrote [file join $views_dir pjc_lane_$role.lib]"
 
-# Block every routing layer that the lane will use, so that the top keeps to M7 and above over it
+# Block every routing layer of the lane, so that the top keeps to M7 and above over it
 if {$role eq "slow"} {
   set block [ord::get_db_block]
   set die [$block getDieArea]

@@ -1,0 +1,33 @@
+# Continuous integration
+
+CI_DIR := build/ci
+SIGNOFF ?= signoff
+
+.PHONY: ci ci-model ci-function-lane ci-function-top ci-floorplan ci-early-top
+
+ci: ci-model ci-function-lane ci-function-top ci-lane ci-floorplan ci-early-top
+	@echo "== CI passed"
+
+# Check the reference model and regenerate its cases
+ci-model:
+	@echo "== reference model"
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+# Run the benches and the mutants of each level on the RTL
+ci-function-lane:
+	@echo "== lane function: lock, design, bench, mutants"
+	$(SIGNOFF) run -j 8 signoff/pjc_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/pjc_lane 2>&1 | tail -n 30
+
+ci-function-top:
+	@echo "== top function: lock, design, bench, mutants"
+	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/pjc_top 2>&1 | tail -n 30
+
+# Hold the lane, placed and stitched by ci-lane, to the floorplan and scan targets
+ci-floorplan: ci-lane
+	@echo "== lane floorplan and scan targets"
+	$(MAKE) --no-print-directory check-floorplan-lane LANE_PLACED=3_2_stitch
+
+# Hold the top's constraints to its limits on its synthesized netlist
+ci-early-top: $(TOP_DIR)/synth/1_synth.v
+	@echo "== top early sign-off on the synthesized netlist"
+	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --early $(TOP_DIR)/synth/pjc_top.v --out $(CI_DIR)/pjc_top.early 2>&1 | tail -n 30
