@@ -45,6 +45,7 @@ module pjc_tb;
   // sequencer, the reset synchronizers and the lane's port registers
   localparam int FALL_CYCLES = 8;
   localparam int AXI_FALL_CYCLES = 14;
+  localparam int CORRECT_CYCLES = 12;
 
   // An enable is written this many frames before the marker that deskew must acquire on,
   // which covers the 32 cycles of CLEAR and START with a margin of about 20.
@@ -357,7 +358,7 @@ module pjc_tb;
     end
 
     // Read the expected frames
-    lines = u_scoreboard.load({folder, "expect.hex"}, candidates, expected_frames);
+    lines = u_scoreboard.load({folder, "expect.hex"}, expected_frames);
     if (lines != candidates * expected_frames) begin
       fail($sformatf("expect.hex of %s has %0d lines, expected %0d", name, lines, candidates * expected_frames));
       finish_run();
@@ -465,7 +466,7 @@ module pjc_tb;
   task automatic expect_state(input int state, input string when);
     logic [31:0] status;
     reg_read(REG_STATUS, status);
-    if (status[2:0] != state)
+    if (status[2:0] !== 3'(state))
       fail($sformatf("%s: STATUS 0x%08h shows %s, expected %s", when, status, state_name(status[2:0]), state_name(state)));
   endtask
 
@@ -476,7 +477,7 @@ module pjc_tb;
     start = u_scoreboard.cycle;
     forever begin
       reg_read(REG_STATUS, status);
-      if (status[2:0] == state) return;
+      if (status[2:0] === 3'(state)) return;
       if (u_scoreboard.cycle - start > cycles) begin
         fail($sformatf("%s: STATUS 0x%08h, still not %s after %0d cycles", when, status, state_name(state), cycles));
         return;
@@ -617,7 +618,7 @@ module pjc_tb;
     logic [31:0] status;
     wait_leading(lock + 40);
     reg_read(REG_STATUS, status);
-    if (!status[3] || (status[2:0] != STATE_SETTLE && status[2:0] != STATE_RUN))
+    if (status[3] !== 1'b1 || (status[2:0] !== 3'(STATE_SETTLE) && status[2:0] !== 3'(STATE_RUN)))
       fail($sformatf("%s: STATUS 0x%08h (%s) after lock frame %0d, expected locked", when, status, state_name(status[2:0]), lock));
     else
       progress($sformatf("%s: locked, STATUS 0x%08h", when, status));
@@ -650,7 +651,7 @@ module pjc_tb;
       logic [7:0] field;
       field = k < 4 ? low[8 * k +: 8] : high[8 * (k - 4) +: 8];
       offset[k] = field[4:0];
-      if (field[7:5] != 0) fail($sformatf("DESKEW field of lane %0d has bits above [4:0]: 0x%02h", k, field));
+      if (field[7:5] !== 3'b000) fail($sformatf("DESKEW field of lane %0d has bits above [4:0]: 0x%02h", k, field));
       if (offset[k] > MAX_OFFSET) fail($sformatf("DESKEW offset of lane %0d is %0d, above %0d", k, offset[k], MAX_OFFSET));
       if (offset[k] < smallest) smallest = offset[k];
       arrival[k] = lane_anchor_ps[k] + longint'(lane_delay[k]) * RX_PERIOD_PS;
@@ -684,10 +685,10 @@ module pjc_tb;
     logic [31:0] high;
     logic [31:0] value;
     reg_read(REG_STATUS, status);
-    if (status[2:0] != STATE_RUN) fail($sformatf("STATUS 0x%08h shows %s while running", status, state_name(status[2:0])));
-    if (!status[3]) fail($sformatf("STATUS 0x%08h is not locked while running", status));
-    if (!status[4]) fail($sformatf("STATUS 0x%08h shows eq_valid low while it is high", status));
-    if (status[14:8] != dm_delay()) fail($sformatf("STATUS DM_DELAY is %0d, expected %0d", status[14:8], dm_delay()));
+    if (status[2:0] !== 3'(STATE_RUN)) fail($sformatf("STATUS 0x%08h shows %s while running", status, state_name(status[2:0])));
+    if (status[3] !== 1'b1) fail($sformatf("STATUS 0x%08h is not locked while running", status));
+    if (status[4] !== 1'b1) fail($sformatf("STATUS 0x%08h shows eq_valid low while it is high", status));
+    if (status[14:8] !== 7'(dm_delay())) fail($sformatf("STATUS DM_DELAY is %0d, expected %0d", status[14:8], dm_delay()));
     reg_read(REG_DESKEW0, low);
     reg_read(REG_DESKEW1, high);
     check_deskew(low, high);
@@ -730,6 +731,46 @@ module pjc_tb;
       while (lane_stretch_done[k] != lane_stretch_request[k]) @(posedge core_clk);
     end
     repeat (4) @(posedge core_clk);
+  endtask
+
+  // Expected word with the correction off: every sample times 4
+  function automatic logic [639:0] plain_frame(input longint frame);
+    logic [639:0] word;
+    logic [523:0] line;
+    line = stim[int'(frame % wrap_frames)];
+    for (int k = 0; k < LANES; k++) begin
+      for (int p = 0; p < 8; p++) word[80 * k + 10 * p +: 10] = {line[65 * k + 8 * p +: 8], 2'b00};
+    end
+    return word;
+  endfunction
+
+  // Clear CTRL.correct while running and expect plain words from a few cycles after the write
+  task automatic check_correct_off(input longint lock, input int cycles);
+    longint start;
+    longint index;
+    logic [639:0] want;
+    int     plain;
+    bit     reported;
+    start = u_scoreboard.cycle;
+    plain = 0;
+    reported = 0;
+    reg_write(REG_CTRL, ctrl_value & ~32'h2);
+    while (u_scoreboard.cycle - start < CORRECT_CYCLES + cycles) begin
+      @(negedge core_clk);
+      #(0.05);
+      index = u_scoreboard.cycle - u_scoreboard.rise_cycle;
+      want = plain_frame(lock + settle + index);
+      if (u_scoreboard.cycle - start > CORRECT_CYCLES) begin
+        if (eq_data === want) plain++;
+        else if (!reported) begin
+          fail($sformatf("%0d cycles after CTRL.correct was cleared, the word of frame %0d is not 4 times the samples",
+                         u_scoreboard.cycle - start, lock + settle + index));
+          reported = 1;
+        end
+      end
+    end
+    progress($sformatf("%0d words of 4 times the samples with CTRL.correct low", plain));
+    reg_write(REG_CTRL, ctrl_value);
   endtask
 
   // Runs
@@ -1110,20 +1151,35 @@ module pjc_tb;
     u_axi.idle(8);
     expect_state(STATE_OFF, "CLEAR ended with enable low");
 
-    // Write enable, disable and enable again inside CLEAR, which restarts after it
+    // Write enable, disable and enable again inside CLEAR, which restarts after it, with LP 7
+    // acting as 5 and TRIM at -1
+    reg_write(REG_LP, 32'h7);
+    reg_write(REG_TRIM, 32'h1F);
     reg_write(REG_CTRL, ctrl_value);
     reg_write(REG_CTRL, ctrl_value & ~32'h1);
     reg_write(REG_CTRL, ctrl_value);
     u_axi.idle(12);
     reg_read(REG_STATUS, value);
-    if (value[2:0] != STATE_START && value[2:0] != STATE_ACQUIRE && value[2:0] != STATE_CHECK)
+    if (value[2:0] !== 3'(STATE_START) && value[2:0] !== 3'(STATE_ACQUIRE) && value[2:0] !== 3'(STATE_CHECK))
       fail($sformatf("enable written again during CLEAR: STATUS 0x%08h shows %s, expected a restart", value, state_name(value[2:0])));
+    if (value[14:8] !== 7'(L_EST + 62 - L_DATA - 1))
+      fail($sformatf("DM_DELAY with LP 7 and TRIM -1 is %0d, expected %0d", value[14:8], L_EST + 62 - L_DATA - 1));
     disable_canceller("after the restart");
+    configure();
 
     progress("enable and lock");
     enable_on_slot(16, 0, ENABLE_LEAD, chosen, lock);
     wait_words(lock, 16);
     check_running(0);
+
+    // Write LP and TRIM while running, which must wait for the next enable
+    reg_write(REG_LP, 32'h0);
+    reg_write(REG_TRIM, 32'h5);
+    reg_field(REG_STATUS, 32'h7F00, 32'(dm_delay()) << 8, "DM_DELAY after LP and TRIM written while running");
+    configure();
+
+    progress("CTRL.correct low while running");
+    check_correct_off(lock, 32);
 
     // Stall lane 3, whose read pointer then passes the write pointer; its late marker
     // raises align_error at the next marker round
@@ -1207,6 +1263,11 @@ module pjc_tb;
     lane_delay[3] += 2;
     wait_words(lock, 32);
     check_running(1);
+
+    progress("RETRIES after a new enable");
+    disable_canceller("after the failed check");
+    reg_write(REG_CTRL, ctrl_value);
+    reg_expect(REG_RETRIES, 32'h0, "RETRIES after a new enable");
   endtask
 
   initial begin : main

@@ -49,7 +49,7 @@ module pjc_tb_scoreboard (
   endtask
 
   // Read the expected frames of a case; returns the number of lines read
-  function automatic int load(input string path, input int blocks, input int lines_per_block);
+  function automatic int load(input string path, input int lines_per_block);
     int read_lines;
     expect_count = lines_per_block;
     for (int i = 0; i < MAX_EXPECT; i++) expect_mem[i] = {4'hF, 640'h0};
@@ -89,8 +89,8 @@ module pjc_tb_scoreboard (
     if (alive == 0) begin
       int shown = predicted >= 0 ? predicted : last;
       logic [639:0] wanted = expect_mem[shown * expect_count + word][639:0];
-      error($sformatf("valid word %0d matches no lock frame candidate; against M=%0d (frame %0d):",
-                      word, candidate[shown], candidate[shown] + word));
+      error($sformatf("valid word %0d matches no lock frame candidate; against line %0d of the block of M=%0d:",
+                      word, word, candidate[shown]));
       $display("    lanes 7..0 expected%s", lanes_text(wanted));
       $display("    lanes 7..0 seen    %s", lanes_text(seen));
       for (int k = 0; k < LANES; k++) begin

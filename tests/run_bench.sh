@@ -8,20 +8,26 @@ threads=4
 period_ns=0.8889
 run_timeout=300
 
-runs=(
-  "+test=workload"
-  "+test=idle"
-  "+test=tone"
-  "+test=lp0"
-  "+test=lp5"
-  "+test=trim"
-  "+test=nocorrect"
-  "+test=core_reset"
-  "+test=axi_reset"
-  "+test=reset_min"
-  "+test=regs"
-  "+test=deskew"
+# Take sources, bench and runs from the design description, as sign-off does
+mapfile -t listing < <(python3 - <<'EOF'
+import json
+design = json.load(open("design.json"))
+bench = design["bench"]
+print(bench["top"])
+print(bench.get("timescale", "1ns/1ps"))
+print(" ".join(design["files"] + bench["files"]))
+for entry in bench["plusargs"]:
+    print(entry)
+EOF
 )
+if [ ${#listing[@]} -lt 4 ]; then
+  echo "cannot read the bench from design.json"
+  exit 2
+fi
+bench_top=${listing[0]}
+timescale=${listing[1]}
+read -r -a sources <<< "${listing[2]}"
+runs=("${listing[@]:3}")
 
 # Pick runs by name, for example: tests/run_bench.sh regs deskew
 if [ $# -gt 0 ]; then
@@ -46,19 +52,13 @@ if [ -z "$gate_model" ]; then
   exit 2
 fi
 
-sources=(rtl/pjc_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" != rtl/pjc_pkg.sv ] && sources+=("$file")
-done
-sources+=(tb/fakeregfile_128x64.sv tb/pjc_tb_axi_master.sv tb/pjc_tb_lane_driver.sv tb/pjc_tb_scoreboard.sv tb/pjc_tb.sv)
-
 # Build the bench
 mkdir -p "$build/logs"
-echo "building the bench in $build"
-if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -j "$threads" \
-    --top-module pjc_tb --Mdir "$build/obj" -o pjc_tb \
+echo "building $bench_top in $build"
+if ! verilator --binary --timing --timescale "$timescale" -Wno-fatal -j "$threads" \
+    --top-module "$bench_top" --Mdir "$build/obj" -o "$bench_top" \
     "${sources[@]}" "$gate_model" > "$build/logs/build.log" 2>&1; then
-  tail -n 20 "$build/logs/build.log"
+  grep -E "%Error" "$build/logs/build.log" | head -n 20
   echo "build failed, see $build/logs/build.log"
   echo "0 passed, ${#runs[@]} failed"
   exit 1
@@ -73,9 +73,11 @@ for run in "${runs[@]}"; do
   log="$build/logs/${name//[=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout "$run_timeout" "$build/obj/pjc_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+  timeout "$run_timeout" "$build/obj/$bench_top" $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { print b - a }')
+
+  # Judge the run: the simulator's own summary lines start with "- "
   last=$(grep -v '^- ' "$log" | tail -n 1)
   reason=""
   if [ $status -ne 0 ]; then
