@@ -1,0 +1,80 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. WNS and TNS are
+setup at SS with 5% derates and 27 ps uncertainty; hold is at FF. A record
+of each run that decided something is linked in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`r01_taps`
+     - lane
+     - ``c0811a4``
+     - synthesis at 5 to 13 taps
+     - estimate +1 to +5
+     -
+     -
+     -
+     -
+     - 2,408 to 2,737
+   * - :doc:`r02_lane_place`
+     - lane
+     - ``5625eb5``
+     - placement, 9 taps
+     - +29.0
+     - 0
+     - -6.8 (ideal clocks)
+     -
+     -
+     - 3,299
+   * - :doc:`r02_lane_place`
+     - lane
+     - ``b2ea55e``
+     - placement, 13 taps
+     - +38.0
+     - 0
+     -
+     -
+     -
+     - 3,417
+   * - :doc:`r03_top_place`
+     - top
+     - ``99c6521``
+     - placement on 9-tap lane views
+     - -37.3
+     - -215.6
+     - -4.9 (ideal clocks)
+     - 0
+     -
+     - 2,122
+   * - :doc:`r04_lane_route`
+     - lane
+     - ``5625eb5``
+     - clock tree, 9 taps
+     - -19.5
+     -
+     - -248
+     -
+     -
+     -
+   * - :doc:`r04_lane_route`
+     - lane
+     - ``b2ea55e``
+     - GDS and sign-off, 13 taps
+     - +35.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,558.5
