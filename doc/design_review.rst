@@ -42,7 +42,8 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - Each gate opens on run, clear or its domain's reset. The enable
        sequencer drops ``eq_valid``, clears pointers, valid bits, deskew and
        loops, and only then closes the gates.
-     - Four-state reset check; ``pjc_tb +test=regs`` (disable and re-enable
+     - Four-state reset check (``tests/reset_x_check.sh``);
+       ``pjc_tb +test=regs`` (disable and re-enable
        mid-traffic), ``+test=axi_reset``, ``+test=core_reset``.
    * - DR-4
      - high
@@ -82,8 +83,11 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        and a change of ``LP_SHIFT`` while running left the delay wrong.
      - The hardware derives ``DM_DELAY = L_EST + G - L_DATA + DM_TRIM``.
        ``LP_SHIFT`` and ``DM_TRIM`` act only at the next enable.
-     - ``pjc_tb +test=lp0``, ``+test=lp5``, ``+test=trim``; model test of
-       zero lag for ``LP_SHIFT`` 0 to 5.
+     - ``pjc_tb +test=lp0``, ``+test=lp5``, ``+test=trim`` (bit-exact against
+       the model); model test of zero lag for ``LP_SHIFT`` 0 to 5 with the
+       tracking loop off. With the loop on, jitter near the loop bandwidth
+       leads the estimate, so zero lag at 2 and 20 MHz is not a property of
+       the algorithm (:doc:`spec`, known limitations).
    * - DR-9
      - medium
      - 21,000 lane cells with scan flops fill 72% of a 46 x 96 um lane, not

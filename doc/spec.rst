@@ -500,3 +500,26 @@ clocks, resets, test and AXI4-Lite pins are on the west edge. The lanes route
 to M6 with their supply pins on M6, the top to M7 with its grid on M7 to M9.
 The sizes follow from the first synthesis and are derived in
 :doc:`floorplan`.
+The lane's port budgets follow from the top's registers and wires and are
+derived in :doc:`floorplan`, section "Lane port budgets".
+
+Known limitations
+-----------------
+
+The reference model shows three properties of the estimator that you should
+know when you choose the loop gains. They follow from the algorithm as
+specified, not from the implementation.
+
+* The tracking loop removes jitter below its bandwidth together with the
+  tone's frequency offset. With the reset gains (``KP`` 4, ``KI`` 10) the
+  bandwidth is about 10 MHz, so jitter at 2 MHz is left uncorrected and about
+  45% of the jitter at 20 MHz is removed. On the workload case the RMS error
+  against the unjittered signal falls from 4.51 to 3.71 codes.
+* ``g(e, KI)`` rounds toward minus infinity, so the frequency term does not
+  move while ``0 <= e < 2**KI``. A tone offset then leaves a constant residual
+  of a few hundred phase units, an offset of 4 to 14 LSB in ``est`` at the
+  reset gains, growing with ``KI``.
+* Zero lag between ``est[f + G + DM_TRIM]`` and the true jitter of frame
+  ``f`` holds for jitter well inside both the lowpass and the loop bandwidth.
+  The model's check of the delay matching therefore turns the loop off and
+  uses jitter below 1 MHz.
