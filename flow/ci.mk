@@ -15,14 +15,14 @@ ci-model:
 
 # Run the benches of each level on the RTL, then the mutants in a run of their own
 ci-function-lane:
-	@echo "== lane function: lock, design, bench"
-	$(SIGNOFF) run -j 8 signoff/pjc_lane.toml --only lock,design,bench --out $(CI_DIR)/pjc_lane 2>&1 | tail -n 30
+	@echo "== lane function: lock, design, bench, coverage"
+	$(SIGNOFF) run -j 8 signoff/pjc_lane.toml --only lock,design,bench,coverage --out $(CI_DIR)/pjc_lane 2>&1 | tail -n 30
 	@echo "== lane mutants"
 	$(SIGNOFF) run -j 8 signoff/pjc_lane.toml --only mutants --out $(CI_DIR)/pjc_lane.mutants 2>&1 | tail -n 30
 
 ci-function-top:
-	@echo "== top function: lock, design, bench"
-	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --only lock,design,bench --out $(CI_DIR)/pjc_top 2>&1 | tail -n 30
+	@echo "== top function: lock, design, bench, coverage"
+	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --only lock,design,bench,coverage --out $(CI_DIR)/pjc_top 2>&1 | tail -n 30
 	@echo "== top mutants"
 	$(SIGNOFF) run -j 12 signoff/pjc_top.toml --only mutants --out $(CI_DIR)/pjc_top.mutants 2>&1 | tail -n 30
 
