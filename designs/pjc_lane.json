@@ -51,6 +51,7 @@
     "plusargs": [
       "+test=filter",
       "+test=wander",
+      "+test=wander +duty=45",
       "+test=stepback",
       "+test=reset",
       "+test=enable",

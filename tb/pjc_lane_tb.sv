@@ -23,6 +23,8 @@ module pjc_lane_tb;
   localparam real WATCHDOG_NS = 40000.0;
   localparam real ADC_HOLD_NS = 0.150;
   localparam real ADC_SETTLE_NS = 0.420;
+  localparam real DUTY_MIN_PCT = 45.0;
+  localparam real DUTY_MAX_PCT = 55.0;
 
   // Derivative coefficients by TAPS = 5, 7, 9, 11, 13
   localparam int TAP_TABLE [0:4][1:6] = '{
@@ -149,6 +151,7 @@ module pjc_lane_tb;
   int mark_period = 256;
   int mark_phase = 0;
   real rx_offset_ns = 0.37;
+  real rx_duty_pct = 50.0;
   real rx_phase_ns = 0.0;
   real rx_phase_target_ns = 0.0;
   real rx_slew_ns = 0.0;
@@ -188,15 +191,23 @@ module pjc_lane_tb;
   endfunction
 
   // Each rising edge follows the nominal grid plus the current phase and a
-  // fresh jitter draw. The ADC word is only held inside the input budget:
-  // it turns to noise ADC_HOLD_NS after the edge and the next word settles
-  // ADC_SETTLE_NS after it, so only a capture on the rising edge sees whole words.
+  // fresh jitter draw, and the falling edge follows it by the high time. The
+  // ADC word is held only inside the input budget. It turns to noise
+  // ADC_HOLD_NS after the rising edge and the next word settles ADC_SETTLE_NS
+  // after it. At 45% duty the falling edge lands in the noise, so a tree
+  // clocked on the wrong edge takes no whole word.
   task automatic drive_rx_clock();
     real nominal_ns = rx_offset_ns;
+    real high_ns = period_ns * rx_duty_pct / 100.0;
     real rise_ns;
     real jitter_ns;
-    if (period_ns / 2.0 <= ADC_SETTLE_NS) begin
-      fail($sformatf("rx_clk half period %0.3f ns is inside the ADC input budget", period_ns / 2.0));
+    if (rx_duty_pct < DUTY_MIN_PCT || rx_duty_pct > DUTY_MAX_PCT) begin
+      fail($sformatf("rx_clk high for %0.1f%% of the period, outside %0.0f to %0.0f%%", rx_duty_pct, DUTY_MIN_PCT,
+                     DUTY_MAX_PCT));
+      finish_run("duty cycle outside the specification");
+    end
+    if (high_ns <= ADC_HOLD_NS || period_ns <= ADC_SETTLE_NS) begin
+      fail($sformatf("rx_clk high for %0.3f ns of %0.3f ns does not fit the ADC input budget", high_ns, period_ns));
       finish_run("period too short for the ADC window");
     end
     forever begin
@@ -216,10 +227,19 @@ module pjc_lane_tb;
       #(ADC_HOLD_NS);
       adc_data = {$urandom, $urandom};
       adc_mark = 1'($urandom);
-      #(ADC_SETTLE_NS - ADC_HOLD_NS);
-      launch_word();
-      #(period_ns / 2.0 - ADC_SETTLE_NS);
-      rx_clk = 1'b0;
+
+      // Take the falling edge and the next word in time order
+      if (high_ns < ADC_SETTLE_NS) begin
+        #(high_ns - ADC_HOLD_NS);
+        rx_clk = 1'b0;
+        #(ADC_SETTLE_NS - high_ns);
+        launch_word();
+      end else begin
+        #(ADC_SETTLE_NS - ADC_HOLD_NS);
+        launch_word();
+        #(high_ns - ADC_SETTLE_NS);
+        rx_clk = 1'b0;
+      end
       nominal_ns += period_ns;
     end
   endtask
@@ -742,7 +762,7 @@ module pjc_lane_tb;
     end
     require(seq_count - start >= 4 * phase_steps, $sformatf("only %0d words checked", seq_count - start));
     require(marks_seen >= 10, $sformatf("only %0d markers seen", marks_seen));
-    finish_run($sformatf("%0d words in order through the phase ramp", seq_count));
+    finish_run($sformatf("%0d words in order through the phase ramp at %0.0f%% duty", seq_count, rx_duty_pct));
   endtask
 
   // stepback: a start load, then one step-back of each size
@@ -1046,9 +1066,11 @@ module pjc_lane_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "filter";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("duty=%f", rx_duty_pct)) rx_duty_pct = 50.0;
     void'($urandom(seed));
     rx_offset_ns = period_ns * (0.1 + 0.8 * real'($urandom_range(1000)) / 1000.0);
-    $display("[%s] lane bench: TAPS %0d, period %0.4f ns, seed %0d", test_name, pjc_pkg::TAPS, period_ns, seed);
+    $display("[%s] lane bench: TAPS %0d, period %0.4f ns, rx_clk high %0.1f%%, seed %0d", test_name, pjc_pkg::TAPS,
+             period_ns, rx_duty_pct, seed);
     if (pjc_pkg::TAPS < 5 || pjc_pkg::TAPS > 13 || pjc_pkg::TAPS % 2 == 0) begin
       fail("TAPS outside 5 to 13 or even");
       finish_run("unsupported TAPS");

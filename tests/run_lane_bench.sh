@@ -8,6 +8,7 @@ build=${LANE_BENCH_BUILD:-build/bench_lane/bench}
 runs=(
   "+test=filter"
   "+test=wander"
+  "+test=wander +duty=45"
   "+test=stepback"
   "+test=reset"
   "+test=enable"
@@ -99,14 +100,14 @@ for variant in signoff random; do
   fi
 done
 
-# Run one entry from the project root: $1 variant, $2 plusargs
+# Run one entry from the project root: $1 variant, $2 plusargs, $3 extra plusargs
 run_entry() {
-  local variant=$1 plusargs=$2 name log start status seconds last
-  name=$(echo "$plusargs" | awk '{print $1}' | sed 's/^+//')
+  local variant=$1 plusargs=$2 extra=${3:-} name log start status seconds last
+  name=$(echo "$plusargs" | sed -e 's/^+//' -e 's/ +/,/g')
   log="$build/$variant/${name//[=,+]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 "$build/$variant/pjc_lane_tb" $plusargs "+period_ns=$period_ns" >"$log" 2>&1
+  timeout 120 "$build/$variant/pjc_lane_tb" $plusargs $extra "+period_ns=$period_ns" >"$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   if [ "$variant" = signoff ]; then
@@ -114,10 +115,10 @@ run_entry() {
   fi
   last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
   if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '^ERROR' "$log"; then
-    printf 'PASS %-8s %-16s %6.2f s  %s\n' "$variant" "$name" "$seconds" "$(grep '^\[' "$log" | tail -1)"
+    printf 'PASS %-8s %-20s %6.2f s  %s\n' "$variant" "$name" "$seconds" "$(grep '^\[' "$log" | tail -1)"
     passed=$((passed + 1))
   else
-    printf 'FAIL %-8s %-16s %6.2f s  exit %s, see %s\n' "$variant" "$name" "$seconds" "$status" "$log"
+    printf 'FAIL %-8s %-20s %6.2f s  exit %s, see %s\n' "$variant" "$name" "$seconds" "$status" "$log"
     grep -e '^ERROR' -e '%Error' "$log" | head -5
     failed=$((failed + 1))
   fi
@@ -130,15 +131,15 @@ done
 
 # Repeat every run from a random register state
 for plusargs in "${runs[@]}"; do
-  run_entry random "$plusargs +verilator+rand+reset+2 +verilator+seed+$random_seed"
+  run_entry random "$plusargs" "+verilator+rand+reset+2 +verilator+seed+$random_seed"
 done
 
 # Hold the runs to the bench's time budget
 if [ "$(echo "$total_s < $budget_s" | bc)" -eq 1 ]; then
-  printf 'PASS %-25s %6.2f s of %s s\n' "time budget" "$total_s" "$budget_s"
+  printf 'PASS %-29s %6.2f s of %s s\n' "time budget" "$total_s" "$budget_s"
   passed=$((passed + 1))
 else
-  printf 'FAIL %-25s %6.2f s of %s s\n' "time budget" "$total_s" "$budget_s"
+  printf 'FAIL %-29s %6.2f s of %s s\n' "time budget" "$total_s" "$budget_s"
   failed=$((failed + 1))
 fi
 finish
