@@ -195,8 +195,9 @@ bit in the same cycle that its event recurs, the bit stays set.
 
 ``ID`` reads 0x504A4301. ``CTRL.correct`` can change at any time and takes
 effect on the next frame to reach the multipliers. ``LOOP`` can change at any
-time. ``LP``, ``TRIM`` and ``SETTLE`` are latched when the sequencer enters
-``CLEAR``. ``DESKEW0`` and ``DESKEW1`` hold the offsets of the last load, and
+time. ``LP``, ``TRIM`` and ``SETTLE`` are latched when an enable or a disable
+enters ``CLEAR``. A retry after a failed deskew check keeps the values latched
+at the enable. ``DESKEW0`` and ``DESKEW1`` hold the offsets of the last load, and
 ``RETRIES`` clears on each enable.
 
 Configuration writes reach the core domain without a synchronizer, because

@@ -328,8 +328,8 @@ rounds:
    enable sequence from its clear state.
 
 After lock the controller keeps checking every marker round. A round in which
-the lanes disagree, or no marker within 300 cycles of the expected one, sets
-``align_error`` in ``STATUS``. The canceller keeps running, and software
+the lanes disagree sets ``align_error`` in ``ERRORS``, and so do 300 core
+cycles without a marker, counted from the last marker or the last time-out. The canceller keeps running, and software
 decides whether to re-enable.
 
 Enable sequence

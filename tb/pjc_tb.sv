@@ -90,6 +90,12 @@ module pjc_tb;
   int     lane_stretch_ps [LANES] = '{default: 0};
   int     lane_stretch_request [LANES] = '{default: 0};
   int     lane_stretch_done [LANES];
+  int     lane_advance_ps [LANES] = '{default: 0};
+  int     lane_advance_request [LANES] = '{default: 0};
+  int     lane_advance_done [LANES];
+  longint lane_hide_from [LANES] = '{default: -1};
+  longint lane_hide_to [LANES] = '{default: -1};
+  bit     lane_hide [LANES];
   bit     stream = 0;
   logic [LANES-1:0] rx_clk;
   int     lane_frame [LANES];
@@ -143,13 +149,19 @@ module pjc_tb;
       .stretch_ps      (lane_stretch_ps[k]),
       .stretch_request (lane_stretch_request[k]),
       .stretch_done    (lane_stretch_done[k]),
+      .advance_ps      (lane_advance_ps[k]),
+      .advance_request (lane_advance_request[k]),
+      .advance_done    (lane_advance_done[k]),
+      .hide_from       (lane_hide_from[k]),
+      .hide_to         (lane_hide_to[k]),
       .rx_clk          (rx_clk[k]),
       .frame           (lane_frame[k]),
+      .hide            (lane_hide[k]),
       .count           (lane_count[k]),
       .anchor_ps       (lane_anchor_ps[k])
     );
 
-    assign lane_word[k] = lane_frame[k] >= 0 ? stim[lane_frame[k]][65 * k +: 65] : 65'd0;
+    assign lane_word[k] = lane_frame[k] >= 0 ? stim[lane_frame[k]][65 * k +: 65] & {!lane_hide[k], {64{1'b1}}} : 65'd0;
   end
 
   pjc_top dut (
@@ -808,6 +820,64 @@ module pjc_tb;
     end
   endtask
 
+  // Enable again with LP 6, which acts as 5, and expect the frames of the LP 5 case
+  task automatic check_lp_six();
+    int     chosen;
+    longint lock;
+    progress("LP 6 acting as 5");
+    disable_canceller("before LP 6");
+    lp_value = 32'h6;
+    reg_write(REG_LP, lp_value);
+    enable_on_slot(expected_frames, 0, ENABLE_LEAD, chosen, lock);
+    wait_words(lock, expected_frames);
+    check_running(0);
+  endtask
+
+  // Enable with G + DM_TRIM below 0, so the first valid frames take the estimates of frames
+  // before M + SETTLE. Those are 0, which makes each such word 4 times the samples, whatever
+  // the case. SETTLE is set above 4095 to reach its high bits.
+  task automatic check_unreleased(input logic [31:0] new_trim, input int new_settle);
+    int     chosen;
+    longint lock;
+    longint deadline;
+    longint index;
+    int     early;
+    int     plain;
+    progress($sformatf("TRIM %0d and SETTLE %0d", int'($signed(new_trim[4:0])), new_settle));
+    disable_canceller("before the negative trim");
+    trim_value = new_trim;
+    settle = new_settle;
+    reg_write(REG_TRIM, trim_value);
+    reg_write(REG_SETTLE, settle);
+    early = -(group_delay() + trim());
+    if (early <= 0) begin
+      fail($sformatf("LP 0x%0h and TRIM %0d leave no frame ahead of the estimates", lp_value, trim()));
+      return;
+    end
+    enable_on_slot(0, 0, ENABLE_LEAD, chosen, lock);
+    deadline = lock + settle + 160;
+    while (!u_scoreboard.running && leading_frame() < deadline) begin
+      @(negedge core_clk);
+      #(0.05);
+    end
+    if (!u_scoreboard.running) begin
+      fail($sformatf("eq_valid did not rise by frame %0d", deadline));
+      return;
+    end
+    plain = 0;
+    for (int i = 0; i < early; i++) begin
+      index = u_scoreboard.cycle - u_scoreboard.rise_cycle;
+      if (eq_data === plain_frame(lock + settle + index)) plain++;
+      else if (plain == i)
+        fail($sformatf("valid word %0d (frame %0d) is not 4 times the samples, though its estimate is of frame %0d, before M + SETTLE",
+                       index, lock + settle + index, lock + settle + index + group_delay() + trim()));
+      @(negedge core_clk);
+      #(0.05);
+    end
+    progress($sformatf("%0d of the first %0d valid words are 4 times the samples of frames %0d on", plain, early, lock + settle));
+    check_running(0);
+  endtask
+
   task automatic run_idle();
     longint finish;
     real    start_ns;
@@ -1057,6 +1127,82 @@ module pjc_tb;
     reset_in_state(CORE_ONLY, STATE_RUN);
   endtask
 
+  // Move one lane's words later (positive) or earlier (negative) by whole rx_clk periods
+  task automatic move_lane(input int k, input int periods);
+    if (periods > 0) begin
+      lane_stretch_ps[k] = periods * RX_PERIOD_PS;
+      lane_stretch_request[k]++;
+      while (lane_stretch_done[k] != lane_stretch_request[k]) @(posedge core_clk);
+      repeat (periods) @(posedge core_clk);
+    end else if (periods < 0) begin
+      lane_advance_ps[k] = -periods * RX_PERIOD_PS;
+      lane_advance_request[k]++;
+      while (lane_advance_done[k] != lane_advance_request[k]) @(posedge core_clk);
+    end
+  endtask
+
+  // Deskew offset of one lane as DESKEW0 and DESKEW1 show it
+  task automatic read_offset(input int k, output int offset);
+    logic [31:0] value;
+    reg_read(k < 4 ? REG_DESKEW0 : REG_DESKEW1, value);
+    offset = int'(value[8 * (k % 4) +: 5]);
+  endtask
+
+  // Run one lane ahead and then behind the core side, each time only as far as one flag
+  // needs, and expect exactly that lane's overflow and then its underflow bit.
+  // The reader trails the synchronized write pointer by EB_BASE plus the lane's offset. 24
+  // words more put the write side's count above 28 and keep the read side's above 0, and
+  // 5 words fewer bring the read side's count through 0 while the write side's stays small.
+  task automatic check_lane_flags(input int k);
+    int offset;
+    int ahead;
+    int behind;
+    read_offset(k, offset);
+    ahead = 24;
+    behind = 5 + offset;
+    progress($sformatf("lane %0d run %0d words ahead, then %0d behind", k, ahead, behind));
+
+    move_lane(k, -ahead);
+    repeat (16) @(posedge core_clk);
+    reg_field(REG_ERRORS, 32'h0000_FFFF, 32'h1 << k, $sformatf("ERRORS with lane %0d ahead", k));
+    move_lane(k, ahead);
+    repeat (16) @(posedge core_clk);
+    reg_write(REG_ERRORS, 32'h0001_FFFF);
+    reg_field(REG_ERRORS, 32'h0000_FFFF, 32'h0, $sformatf("ERRORS cleared with lane %0d back in step", k));
+
+    move_lane(k, behind);
+    repeat (16) @(posedge core_clk);
+    reg_field(REG_ERRORS, 32'h0000_FFFF, 32'h100 << k, $sformatf("ERRORS with lane %0d behind", k));
+    move_lane(k, -behind);
+    repeat (16) @(posedge core_clk);
+    reg_write(REG_ERRORS, 32'h0001_FFFF);
+    reg_field(REG_ERRORS, 32'h0000_FFFF, 32'h0, $sformatf("ERRORS cleared with lane %0d back in step", k));
+  endtask
+
+  // Hide every lane's marker for one round while running: align_error must be set within
+  // 300 cycles of the missing marker, and the next good round must leave it clear
+  task automatic check_missing_markers();
+    longint round;
+    round = (leading_frame() + 24 + MARK_PERIOD - 1) / MARK_PERIOD * MARK_PERIOD;
+    progress($sformatf("markers of frame %0d hidden in every lane", round));
+    reg_write(REG_ERRORS, 32'h0001_FFFF);
+    reg_expect(REG_ERRORS, 32'h0, "ERRORS before the missing markers");
+    for (int k = 0; k < LANES; k++) begin
+      lane_hide_from[k] = round;
+      lane_hide_to[k] = round + 1;
+    end
+    wait_leading(round + 300 + 40);
+    reg_expect(REG_ERRORS, 32'h0001_0000, "ERRORS 300 cycles after the missing markers");
+    reg_write(REG_ERRORS, 32'h0001_0000);
+    wait_leading(round + 2 * MARK_PERIOD + 48);
+    reg_expect(REG_ERRORS, 32'h0, "ERRORS after the next round of markers");
+    if (!u_scoreboard.running) fail("eq_valid fell after the missing markers");
+    for (int k = 0; k < LANES; k++) begin
+      lane_hide_from[k] = -1;
+      lane_hide_to[k] = -1;
+    end
+  endtask
+
   task automatic run_regs();
     int          chosen;
     longint      lock;
@@ -1140,6 +1286,19 @@ module pjc_tb;
       fail($sformatf("read on the edge of a write returns 0x%08h, expected the old value 0x00001111", value));
     reg_expect(REG_SETTLE, 32'h2222, "SETTLE after the write");
 
+    // Keep bready and rready low for a while: each response must wait for its ready, unchanged
+    progress("responses held back by bready and rready");
+    u_axi.response_hold = 3;
+    reg_write(REG_SETTLE, 32'h3333);
+    reg_expect(REG_SETTLE, 32'h3333, "SETTLE read with rready held low");
+    reg_write(REG_LOOP, 32'h0000_1F1F);
+    reg_expect(REG_LOOP, 32'h0000_1F1F, "LOOP read with rready held low");
+    reg_write(12'h040, 32'hFFFF_FFFF);
+    reg_read(12'h040, value);
+    reg_expect(REG_ID, ID_VALUE, "ID read with rready held low");
+    u_axi.response_hold = 0;
+    reg_write(REG_LOOP, 32'h0000_1504);
+
     // Write enable and then disable inside CLEAR, which ends in OFF
     progress("CTRL.enable written during CLEAR");
     configure();
@@ -1167,10 +1326,16 @@ module pjc_tb;
     disable_canceller("after the restart");
     configure();
 
-    progress("enable and lock");
+    // Write other settings once the sequencer is in CLEAR: the lock must still use those of the enable
+    progress("enable and lock, with LP, TRIM and SETTLE written during CLEAR");
     enable_on_slot(16, 0, ENABLE_LEAD, chosen, lock);
+    expect_state(STATE_CLEAR, "right after the enable");
+    reg_write(REG_TRIM, 32'h7);
+    reg_write(REG_LP, 32'h0);
+    reg_write(REG_SETTLE, settle + 40);
     wait_words(lock, 16);
     check_running(0);
+    configure();
 
     // Write LP and TRIM while running, which must wait for the next enable
     reg_write(REG_LP, 32'h0);
@@ -1180,6 +1345,12 @@ module pjc_tb;
 
     progress("CTRL.correct low while running");
     check_correct_off(lock, 32);
+
+    check_missing_markers();
+
+    progress("buffer flags of every lane");
+    for (int k = 0; k < LANES; k++) check_lane_flags(k);
+    reg_write(REG_ERRORS, 32'h0001_FFFF);
 
     // Stall lane 3, whose read pointer then passes the write pointer; its late marker
     // raises align_error at the next marker round
@@ -1254,18 +1425,36 @@ module pjc_tb;
     skew = '{16 * period, 5 * period + 300, 11 * period + 150, 2 * period + 700, 9 * period + 50, 14 * period + 500, 7 * period + 820, 0};
     deskew_point(skew, 600, 32);
 
-    // Move lane 3 by two frames between acquire and check, so the check fails once
+    // Hide lane 6's marker in the first round, which must be discarded, so the lock comes a round later
+    progress("lane 6 marker missing in the first acquire round");
+    enable_on_slot(32, 1, ENABLE_LEAD, chosen, lock);
+    lane_hide_from[6] = lock - 2 * MARK_PERIOD;
+    lane_hide_to[6] = lock - 2 * MARK_PERIOD + 1;
+    wait_leading(lock - MARK_PERIOD + 48);
+    expect_state(STATE_CHECK, "after the round without lane 6");
+    wait_words(lock, 32);
+    check_running(0);
+    lane_hide_from[6] = -1;
+    lane_hide_to[6] = -1;
+    disable_canceller("after the discarded round");
+
+    // Move lane 3 by two frames between acquire and check, so the check fails once. Write other
+    // settings before the check: the retry must keep those of the enable.
     progress("deskew at phase 150 ps, check failing once");
     set_skew(skew, 150);
     enable_on_slot(32, 2, ENABLE_LEAD, chosen, lock);
     wait_leading(lock - 3 * MARK_PERIOD + 48);
     expect_state(STATE_CHECK, "after acquire");
+    reg_write(REG_LP, 32'h0);
+    reg_write(REG_TRIM, 32'h7);
+    reg_write(REG_SETTLE, settle + 40);
     lane_delay[3] += 2;
     wait_words(lock, 32);
     check_running(1);
 
     progress("RETRIES after a new enable");
     disable_canceller("after the failed check");
+    configure();
     reg_write(REG_CTRL, ctrl_value);
     reg_expect(REG_RETRIES, 32'h0, "RETRIES after a new enable");
   endtask
@@ -1285,7 +1474,15 @@ module pjc_tb;
     load_case(case_name);
     case (test_name)
       "workload":                                run_data(1);
-      "tone", "lp0", "lp5", "trim", "nocorrect": run_data(0);
+      "tone", "trim", "nocorrect":               run_data(0);
+      "lp0": begin
+        run_data(0);
+        check_unreleased(32'h10, 4099);
+      end
+      "lp5": begin
+        run_data(0);
+        check_lp_six();
+      end
       "idle":                                    run_idle();
       "core_reset":                              run_core_reset();
       "axi_reset":                               run_axi_reset();

@@ -47,6 +47,9 @@ module pjc_tb_axi_master (
   int     read_taken_after_release = 0;
   event   sampled;
 
+  // Cycles that bready and rready stay low once a response is due
+  int     response_hold = 0;
+
   // Requests of the bench, served by one process per channel; posting a request and waiting for the
   // finish event keeps each call short, because the simulator inlines a task at every call
   logic [11:0] write_addr = '0;
@@ -178,6 +181,7 @@ module pjc_tb_axi_master (
                              input bit hold_in_reset, output logic [1:0] resp, output bit done);
     int  waited;
     bit  taken;
+    bit  seen;
     resp = 2'b00;
     done = 0;
     align();
@@ -216,19 +220,29 @@ module pjc_tb_axi_master (
       return;
     end
 
-    // Take the response, which must follow in the next cycle
+    // Take the response, which must follow in the next cycle and wait for bready
     write_open = 1;
-    bready = 1;
+    bready = response_hold == 0;
     waited = 0;
+    seen = 0;
     forever begin
       @(sampled);
       if (!rst_n) break;
-      if (bvalid) begin
-        resp = bresp;
-        done = 1;
+      if (seen && !bvalid) begin
+        error($sformatf("write 0x%03h response withdrawn before bready", addr));
         break;
       end
-      if (waited == 0) error($sformatf("write 0x%03h response is not in the cycle after the write was taken", addr));
+      if (bvalid) begin
+        if (seen && bresp !== resp) error($sformatf("write 0x%03h bresp changed from %b to %b before bready", addr, resp, bresp));
+        resp = bresp;
+        seen = 1;
+        if (bready) begin
+          done = 1;
+          break;
+        end
+      end else if (waited == 0) begin
+        error($sformatf("write 0x%03h response is not in the cycle after the write was taken", addr));
+      end
       waited++;
       if (waited > TIMEOUT_CYCLES) begin
         error($sformatf("write 0x%03h has no response", addr));
@@ -236,6 +250,7 @@ module pjc_tb_axi_master (
       end
       @(posedge clk);
       #(DRIVE_PS / 1000.0);
+      if (waited >= response_hold) bready = 1;
     end
     @(posedge clk);
     #(DRIVE_PS / 1000.0);
@@ -249,6 +264,7 @@ module pjc_tb_axi_master (
     int  waited;
     bit  taken;
     bit  late;
+    bit  seen;
     data = '0;
     resp = 2'b00;
     done = 0;
@@ -287,20 +303,31 @@ module pjc_tb_axi_master (
       return;
     end
 
-    // Take the data, which must follow in the next cycle
+    // Take the data, which must follow in the next cycle and wait for rready
     read_open = 1;
-    rready = 1;
+    rready = response_hold == 0;
     waited = 0;
+    seen = 0;
     forever begin
       @(sampled);
       if (!rst_n) break;
-      if (rvalid) begin
-        data = rdata;
-        resp = rresp;
-        done = 1;
+      if (seen && !rvalid) begin
+        error($sformatf("read 0x%03h data withdrawn before rready", addr));
         break;
       end
-      if (waited == 0) error($sformatf("read 0x%03h data is not in the cycle after the read was taken", addr));
+      if (rvalid) begin
+        if (seen && (rdata !== data || rresp !== resp))
+          error($sformatf("read 0x%03h data changed from 0x%08h/%b to 0x%08h/%b before rready", addr, data, resp, rdata, rresp));
+        data = rdata;
+        resp = rresp;
+        seen = 1;
+        if (rready) begin
+          done = 1;
+          break;
+        end
+      end else if (waited == 0) begin
+        error($sformatf("read 0x%03h data is not in the cycle after the read was taken", addr));
+      end
       waited++;
       if (waited > TIMEOUT_CYCLES) begin
         error($sformatf("read 0x%03h has no data", addr));
@@ -308,6 +335,7 @@ module pjc_tb_axi_master (
       end
       @(posedge clk);
       #(DRIVE_PS / 1000.0);
+      if (waited >= response_hold) rready = 1;
     end
     @(posedge clk);
     #(DRIVE_PS / 1000.0);

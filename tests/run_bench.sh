@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/bench_top
+build=${BENCH_BUILD:-build/bench_top}
 threads=4
 period_ns=0.8889
 run_timeout=300
