@@ -62,6 +62,10 @@ TOP_CASES = {
     "lp5": dict(WORKLOAD, seed=1004, lp=5, expected=128),
     "trim": dict(WORKLOAD, seed=1005, trim=-5, expected=128),
     "nocorrect": dict(WORKLOAD, seed=1006, ctrl=0x1, expected=128),
+    # Keep the tone at 4 codes for LP 1 and 4, so the lowpass state stays small
+    # and its low bits still reach the estimate.
+    "lp1": dict(WORKLOAD, seed=1007, tone=4.0, lp=1, expected=128),
+    "lp4": dict(WORKLOAD, seed=1008, tone=4.0, lp=4, expected=128),
 }
 
 LANE_CASES = {

@@ -833,6 +833,21 @@ module pjc_tb;
     check_running(0);
   endtask
 
+  // Switch to another case while disabled and lock on it with a new enable. The lane streams
+  // run on through the switch, which is harmless because the expected words depend only on
+  // the frames from one before the lock on.
+  task automatic check_next_case(input string name);
+    int     chosen;
+    longint lock;
+    progress({"second enable on case ", name});
+    disable_canceller({"before case ", name});
+    load_case(name);
+    configure();
+    enable_on_slot(expected_frames, 0, ENABLE_LEAD, chosen, lock);
+    wait_words(lock, expected_frames);
+    check_running(0);
+  endtask
+
   // Enable with G + DM_TRIM below 0, so the first valid frames take the estimates of frames
   // before M + SETTLE. Those are 0, which makes each such word 4 times the samples, whatever
   // the case. SETTLE is set above 4095 to reach its high bits.
@@ -1478,10 +1493,12 @@ module pjc_tb;
       "lp0": begin
         run_data(0);
         check_unreleased(32'h10, 4099);
+        check_next_case("lp1");
       end
       "lp5": begin
         run_data(0);
         check_lp_six();
+        check_next_case("lp4");
       end
       "idle":                                    run_idle();
       "core_reset":                              run_core_reset();
