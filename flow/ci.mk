@@ -3,9 +3,9 @@
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-function-lane ci-function-top ci-floorplan ci-early-top
+.PHONY: ci ci-model ci-function-lane ci-function-top ci-reset-x ci-floorplan ci-early-top
 
-ci: ci-model ci-function-lane ci-function-top ci-lane ci-floorplan ci-early-top
+ci: ci-model ci-function-lane ci-function-top ci-reset-x ci-lane ci-floorplan ci-early-top
 	@echo "== CI passed"
 
 # Check the reference model and regenerate its cases
@@ -25,6 +25,11 @@ ci-function-top:
 	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --only lock,design,bench,coverage --out $(CI_DIR)/pjc_top 2>&1 | tail -n 30
 	@echo "== top mutants"
 	$(SIGNOFF) run -j 12 signoff/pjc_top.toml --only mutants --out $(CI_DIR)/pjc_top.mutants 2>&1 | tail -n 30
+
+# Check that no control output of the top is unknown after reset, in four states
+ci-reset-x:
+	@echo "== four-state reset check"
+	bash tests/reset_x_check.sh
 
 # Hold the lane, placed and stitched by ci-lane, to the floorplan and scan targets
 ci-floorplan: ci-lane
