@@ -4,8 +4,8 @@ TOP_DIR := build/pjc_top
 TOP_RTL := rtl/pjc_pkg.sv $(filter-out rtl/pjc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/pjc_top/func.sdc constraints/pjc_top/scan_shift.sdc
 TOP_LANE_VIEWS := $(LANE_DIR)/views
-TOP_FLOW := $(wildcard flow/top/*.tcl) flow/common/asap7.tcl flow/common/stage.tcl flow/common/scan.tcl
-TOP_ENV := TOP_BUILD=$(TOP_DIR) LANE_VIEW_DIR=$(TOP_LANE_VIEWS) TOP_NETLIST=$(TOP_DIR)/synth/1_synth.v THREADS=$(THREADS)
+TOP_FLOW := $(wildcard flow/top/*.tcl) flow/common/asap7.tcl flow/common/stage.tcl flow/common/scan.tcl tools/top_hooks.tcl
+TOP_ENV := TOP_BUILD=$(TOP_DIR) TOP_HOOKS=tools/top_hooks.tcl LANE_VIEW_DIR=$(TOP_LANE_VIEWS) TOP_NETLIST=$(TOP_DIR)/synth/1_synth.v THREADS=$(THREADS)
 
 # Run one layout stage of the top: $(1) script and the database it writes
 define top_stage
@@ -37,13 +37,22 @@ $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/synth/1_synth.v $(LANE_VIEWS) $(TOP_SDC) $(
 $(TOP_DIR)/place.odb: $(TOP_DIR)/floorplan.odb $(TOP_SDC) $(TOP_FLOW)
 	$(call top_stage,place)
 
-# Pictures of the stages, drawn from their DEF
-$(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/top/image.tcl
-	@echo "== top picture of $*"
-	DEF=$(TOP_DIR)/$*.def IMAGE=$@ LANE_VIEW_DIR=$(TOP_LANE_VIEWS) QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_splash -exit flow/top/image.tcl 2>&1 | tee $(TOP_DIR)/logs/$*.image.log | $(QUIET)
-
 # Early sign-off of the placed top: constraints, exceptions and taps in both modes
 top-early: $(TOP_DIR)/place.odb
 	@echo "== top early sign-off"
 	$(SIGNOFF) run signoff/pjc_top.toml --early $(TOP_DIR)/place.def 2>&1 | tail -n 20
+
+# Clock tree, repair, routing, timing ECO and fill
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_FLOW)
+	$(call top_stage,cts)
+$(TOP_DIR)/repair.odb: $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_FLOW)
+	$(call top_stage,repair)
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/repair.odb $(TOP_SDC) $(TOP_FLOW)
+	$(call top_stage,grt)
+$(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(TOP_FLOW)
+	$(call top_stage,route)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_FLOW)
+	$(call top_stage,eco)
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/eco.odb $(TOP_SDC) $(TOP_FLOW)
+	$(call top_stage,final)
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb ;
