@@ -381,3 +381,267 @@ Gray pointer buses and for the overflow, started, enable and clear flags,
 700 ps from the buffer's rx_clk flops to the core read register, and 700 ps
 from ``core_rst_n`` to both reset synchronizers. None of them has a hold
 check.
+
+Top level
+---------
+
+The top is a row of eight hardened lanes along the south edge with a strip of
+logic above them. Lane 0 is at the west and every lane is placed in
+orientation R0. Each lane has a channel on its west side that holds its SRAM,
+and a narrow margin under the row carries the ``rx_clk`` routes. The
+floorplan script measures the lane and the SRAM from their LEF views and
+derives every size below from them, so the figures follow the lane when its
+size changes. The figures here are those of the 13-tap lane of 46.656 x 129.600 um.
+
+Sizes
+~~~~~
+
+Lane origins are snapped to 0.576 um in x and 0.192 um in y. These are the
+common steps of the vertical track pitches (M3, M5, M7) and of the horizontal
+ones (M4, M6), so the lanes' pins stay on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - How it is set
+   * - core margin
+     - 1.080 um
+     - four rows on every side
+   * - south margin
+     - 8 rows, lane row at y = 3.264 um
+     - room for the ``rx_clk`` buffers and the ADC port buffers
+   * - lane pitch
+     - 58.176 um
+     - largest multiple of 0.576 um that keeps the channel within 12 um
+   * - channel
+     - 11.520 um
+     - lane pitch less the lane width
+   * - east margin
+     - 6.0 um
+     - room for lane 7's east inputs to turn north
+   * - north strip
+     - 20.226 um
+     - see below
+   * - die
+     - 473.688 x 154.170 um
+     -
+
+The strip holds all of the top's logic. At 13 taps the top has 11,737 cells,
+which take 1,755 um2 once their flops are scan flops. At the planned 52% they
+would need a strip of only 7.7 um, because the lane row fixes the die's width.
+The strip is therefore sized for routing instead. Every net between the lanes,
+the estimator and the control crosses the strip horizontally, and the lanes
+block M1 to M6 below it, so the strip and the south margin are the only places
+where a net can run along the die below M8. With the strip at 12 and at 16 um,
+global routing crowded round the estimator, and at 20 um no area was over
+capacity. The script therefore takes the larger of the 52% height and 20 um.
+
+The top's cells then fill 19% of the strip at the start (1,755 of 9,282 um2),
+and 25% once the tree, the repairs and the hold buffers are in (2,291 um2 at
+the end of routing). The 52% of the plan cannot be reached with lanes of this
+size: the die's width comes from the lane row and its height from the lanes
+and the routing of the strip, neither from the top's cells. Counting the lanes
+and SRAMs, the core is 74% full.
+
+SRAMs
+~~~~~
+
+SRAM k (``fakeregfile_128x64``, 8.36 x 33.6 um) stands in channel k, west of
+lane k. Its pins are on the west edge of the cell, so it is mirrored (MY) to
+face the lane. It starts one x step (0.576 um) east of the channel's west
+edge, which leaves a pin gap of 2.584 um between the SRAM and the lane. Its
+height is set so that ``rdata_out[0]`` is level with the lane's
+``dm_rdata[0]``. The lane places its SRAM pins on M4 at the SRAM's pin pitch,
+so the two rows of pins face each other track for track. With the present
+lane this puts the SRAM's bottom edge 45.840 um above the lane's, in the
+middle of the channel.
+
+The rows in the pin gaps are removed. Rails there would bring grid vias from
+M2 to M5 across the M4 tracks that join the SRAM to its lane. Neighbor samples
+cross the channels on M6, over the SRAMs, which block only M1 to M4.
+
+Placement
+~~~~~~~~~
+
+Soft blockages cover the channels and the east margin, so the global placer
+keeps the logic in the strip. Repairs can still put buffers there, next to
+the SRAM pins and the lanes' edge pins. Inside the strip, the register file's
+registers are kept in the 30 um at the west end, next to the AXI4-Lite pins.
+The registers of the deskew controller, the enable sequencer and the
+delay-matching control are kept in 30 um at the centre, because each of them
+drives all eight lanes or SRAMs. The estimator places itself round them.
+
+The two wrap paths run across the die in one cycle. Lane 7's east samples
+come from SRAM 0, and lane 0's west samples come from SRAM 7 through two
+registers. Their nets are kept to M6 and M7, whose lower resistance needs
+fewer repeaters.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Layer
+     - Position
+   * - ``adc_data<k>``, ``adc_mark<k>``
+     - south
+     - M5
+     - at the x of the lane k pin on the same net
+   * - ``eq_data<k>``, ``eq_valid<k>``
+     - north
+     - M5
+     - at the x of the lane k pin on the same net
+   * - ``rx_clk0`` to ``rx_clk7``
+     - west
+     - M4, M6
+     - in order, in the south margin
+   * - clocks, resets, ``scan_mode``, ``scan_en``, AXI4-Lite
+     - west
+     - M4, M6
+     - level with the strip, near the register file and the clock muxes
+   * - ``scan_in``, ``scan_out``
+     - west
+     - M4, M6
+     - between SRAM 0 and the strip
+
+The floorplan script checks every port's edge against this table and stops
+if one is on another edge.
+
+Taps
+~~~~
+
+The tap inserter runs with a distance of 25 um and a halo of 0.54 um round
+the blocks. The rows in the channels are pieces of about 10 um. A script
+then walks every row piece and adds a tap wherever a stretch lies more than
+25 um from one, so that no piece relies on the tap inserter's handling of
+short rows. With the present tap inserter it adds none.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Role
+   * - M1, M2
+     - 0.018
+     - row
+     - cell rails
+   * - M5
+     - 0.120
+     - 5.4
+     - straps of the strip, channels and margins
+   * - M5 (SRAM grid)
+     - 0.120
+     - 1.6
+     - over each SRAM, joined to its M4 rails
+   * - M6
+     - 0.288
+     - 10.8
+     - in line with the lanes' own M6 straps
+   * - M7
+     - 0.544
+     - 10.8
+     - over the whole die, joined to the lanes' M6 supply pins
+   * - M8
+     - 2.0
+     - 10.8
+     - the widest strap the LEF allows
+   * - M9
+     - 2.0
+     - 12.5
+     - four strap pairs to each 50 um bump pitch, and the supply pins of the top
+
+The M6 straps take their offset, pitch and spacing from the lane's LEF, and
+the M7 straps the same pitch. The lanes' edge pins keep clear of their own
+strap bands, so the channel straps never meet a pin. The vias from M6 to M7
+are spaced at 0.078 um and those from M8 to M9 at 0.114 um, because the
+default V6 arrays break the deck's 45 nm spacing. After the grid is built,
+the script checks that each supply is in one piece and that every supply pin
+has a net.
+
+Routing
+~~~~~~~
+
+The top routes on M2 to M7. M6 and M7 are blocked for signal wires in the south
+margin, from the die's edge up to the lanes: the margin is two um of rows that
+the ADC wires cross on M5 and the rx_clk chains run along on M4, and when it was
+open up to the lanes the global router sent the wrap nets along it on M6, which
+left 25,000 router violations there. The wrap nets and the lanes' chain inputs
+are kept to M6 and M7 and so cross the die in the strip. Lane 0's two wrap
+registers are kept in boxes of the strip, the first just west of the central
+control and the second next to the register file at the west end, so each of
+the three hops from SRAM 7 to lane 0 is about a third of the die.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock port has a strong buffer at its pin, and the core_clk and axi_clk
+muxes stand beside their pins on the west edge. The tree builder runs from the
+core_clk mux to the lanes' core_clk pins, whose insertion delay it takes from
+the lanes' Liberty, to the top's flops behind the estimator's gate and to the
+SRAMs behind theirs. Every clock net that spans over 40 um gets double width
+and spacing on M6 and M7, because on M4 at the default width the global routes
+made the trunk 100 ps slower than the builder's estimate. After the tree is
+built the design is routed globally once, and the balance is judged on those
+routes:
+
+* Where the SRAMs come after the flops, their gate is moved up the core tree
+  one buffer at a time, and a chain of SLVT buffers 10 um apart ahead of the
+  gate brings them to the flops' mean arrival. These cells scale from the slow
+  to the fast corner as the core tree does.
+* A chain of the same buffers after the axi_clk mux brings the register tree
+  to the core tree's arrival at the register file.
+* Each rx_clk runs buffered along the south margin, one BUFx12f every 60 um
+  with double spacing, to its lane's rx_clk pin.
+* scan_clk runs along the bottom of the strip with one buffer above each
+  lane's scan_clk pin, since functional mode holds it at 0 and the tree
+  builder leaves it alone.
+
+The final layout gives these arrivals on extracted wires (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slow mean
+     - Slow max
+     - Fast mean
+   * - lanes' core_clk pins
+     - 313
+     - 327
+     - 202
+   * - estimator flops
+     - 500
+     - 505
+     - 309
+   * - register file, core_clk
+     - 503
+     - 503
+     - 310
+   * - register file, axi_clk
+     - 468
+     - 470
+     - 289
+   * - SRAM clock pins
+     - 486
+     - 500
+     - 294
+   * - lane 7's rx_clk pin
+     - 221
+     - 221
+     - 146
+
+The lanes' own trees add 190 to 240 ps at the slow corner, so no flop is more
+than about 570 ps from the core_clk pin. The lanes' pins come up to 7 ps past
+the 320 ps share of the top, and the register tree is 35 ps ahead of the core
+tree at the register file at the slow corner (21 ps at the fast corner), against
+30 ps planned. Both paths meet setup and hold as routed.

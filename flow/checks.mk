@@ -22,7 +22,8 @@ TOP_PLACED ?= place
 TOP_FINAL ?= place
 
 .PHONY: help-checks checks check-floorplan-lane check-floorplan-top check-utilization check-slvt \
-  check-scan-lane check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power
+  check-scan-lane check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power \
+  check-idle-power-lane
 
 help-checks:
 	@echo "make check-floorplan-lane  placed lane against the floorplan and scan targets"
@@ -35,6 +36,7 @@ help-checks:
 	@echo "make check-gray-top        the same for all 16 buses, flat across the top"
 	@echo "make check-clocks-top      the same for the top's clock trees, flat across the top"
 	@echo "make check-idle-power      idle standard-cell power against full load"
+	@echo "make check-idle-power-lane the same for the lane alone, over whole runs"
 
 checks: check-floorplan-lane check-floorplan-top check-slvt check-scan-lane check-gray-top check-clocks-top \
   check-idle-power
@@ -117,20 +119,75 @@ check-clocks-top: $(TOP_TIMING_INPUTS) scripts/clock_tree.tcl
 	  | tee $(CHECKS_DIR)/pjc_top/$(TOP_FINAL).clocks.log | grep -E '^(PASS|FAIL|clock_tree|Error)'
 
 # Idle power
-# The activity comes from the bench's idle and workload runs on the final netlist, whose logs give the
-# measured windows. SPEF takes "." and the top's file, then each lane instance and the lane's file.
-POWER_DIR := $(CHECKS_DIR)/power
-POWER_IDLE ?= $(POWER_DIR)/idle.vcd
-POWER_WORKLOAD ?= $(POWER_DIR)/workload.vcd
-POWER_IDLE_LOG ?= $(POWER_DIR)/idle.log
-POWER_WORKLOAD_LOG ?= $(POWER_DIR)/workload.log
-POWER_DESIGN ?= pjc_top
-POWER_NETLIST ?= $(TOP_DIR)/6_final.v $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).v
-POWER_SPEF ?= . $(TOP_DIR)/6_final.spef $(foreach k,0 1 2 3 4 5 6 7,u_lane$(k) $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).spef)
-POWER_SCOPE ?= pjc_tb/dut
-POWER_SDC ?= constraints/pjc_top/func.sdc
-check-idle-power: scripts/idle_power.py scripts/cell_power.tcl
+# The bench's runs are simulated on the final netlists with the kit's cell models, each dumping the activity
+# of the whole design, and the power script compares the idle run with the workload run at the typical corner.
+POWER_DIR := build/power
+POWER_THREADS ?= 8
+POWER_CORNER ?= typ
+POWER_PERIOD_NS := 0.8889
+LANE_BENCH := $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/pjc_lane.json"))["bench"]["files"])')
+TOP_BENCH := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+# Extract the final lane
+$(POWER_DIR)/pjc_lane/6_final.v $(POWER_DIR)/pjc_lane/6_final.spef &: $(LANE_DIR)/6_final.odb scripts/parasitics.tcl
+	@mkdir -p $(@D)
+	@echo "== final lane parasitics, log in $(@D)/parasitics.log"
+	@DEF=$(LANE_DIR)/6_final.def NETLIST=$(@D)/6_final.v SPEF=$(@D)/6_final.spef $(OPENROAD) -threads $(CHECK_THREADS) \
+	  -no_splash -exit scripts/parasitics.tcl > $(@D)/parasitics.log 2>&1 || { tail -n 20 $(@D)/parasitics.log; exit 1; }
+	@tail -n 1 $(@D)/parasitics.log
+
+# Copy the top's final netlist and parasitics, so that a layout written during a run cannot mix into it
+$(POWER_DIR)/pjc_top/6_final.v: $(TOP_DIR)/6_final.v
+	@mkdir -p $(@D)
+	@cp $< $@
+$(POWER_DIR)/pjc_top/6_final.spef: $(TOP_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	@cp $< $@
+
+# Map every threshold flavor to the RVT models, which are the kit's only Verilog
+$(POWER_DIR)/%/sim.v: $(POWER_DIR)/%/6_final.v
+	@sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' $< > $@
+
+# List the files of each simulation; the top's bench brings the SRAM model
+$(POWER_DIR)/pjc_lane/files.f: $(POWER_DIR)/pjc_lane/sim.v
+	@printf '%s\n' $(CELL_MODELS) $^ rtl/pjc_pkg.sv $(LANE_BENCH) > $@
+$(POWER_DIR)/pjc_top/files.f: $(POWER_DIR)/pjc_top/sim.v $(POWER_DIR)/pjc_lane/sim.v
+	@printf '%s\n' $(CELL_MODELS) $^ rtl/pjc_pkg.sv $(TOP_BENCH) > $@
+
+# Run the benches on the netlists; a run's activity counts only when the run passes
+define power_run
+	@echo "== $(2) run $(3) on the final netlists, log in $(@:.vcd=.sim.log)"
+	@$(call POWER_SIM,$(1),$(2),+test=$(3) +period_ns=$(POWER_PERIOD_NS),$@) > $(@:.vcd=.sim.log) 2>&1 \
+	  || { tail -n 20 $(@:.vcd=.sim.log); rm -f $@; exit 1; }
+	@[ "$$(tail -n 1 $(@:.vcd=.sim.log))" = "BENCH PASS" ] \
+	  || { echo "FAIL $(2) run $(3): no BENCH PASS at the end of $(@:.vcd=.sim.log)"; rm -f $@; exit 1; }
+endef
+$(POWER_DIR)/pjc_lane/%.vcd: $(POWER_DIR)/pjc_lane/files.f $(LANE_BENCH) rtl/pjc_pkg.sv
+	$(call power_run,$<,pjc_lane_tb,$*)
+$(POWER_DIR)/pjc_top/%.vcd: $(POWER_DIR)/pjc_top/files.f $(TOP_BENCH) rtl/pjc_pkg.sv
+	$(call power_run,$<,pjc_tb,$*)
+$(POWER_DIR)/%.sim.log: $(POWER_DIR)/%.vcd ;
+
+# Compare the top's idle and workload runs over the windows that the bench prints. The SRAMs are left out,
+# because their power is not standard-cell power.
+POWER_IDLE ?= $(POWER_DIR)/pjc_top/idle.vcd
+POWER_WORKLOAD ?= $(POWER_DIR)/pjc_top/workload.vcd
+POWER_IDLE_LOG ?= $(POWER_DIR)/pjc_top/idle.sim.log
+POWER_WORKLOAD_LOG ?= $(POWER_DIR)/pjc_top/workload.sim.log
+POWER_NETLIST := $(POWER_DIR)/pjc_top/6_final.v $(POWER_DIR)/pjc_lane/6_final.v
+POWER_SPEF := . $(POWER_DIR)/pjc_top/6_final.spef $(foreach lane,$(LANES),$(lane) $(POWER_DIR)/pjc_lane/6_final.spef)
+check-idle-power: $(POWER_IDLE) $(POWER_WORKLOAD) $(POWER_IDLE_LOG) $(POWER_WORKLOAD_LOG) $(POWER_NETLIST) \
+  $(POWER_DIR)/pjc_top/6_final.spef scripts/idle_power.py scripts/cell_power.tcl
 	@MACRO_LIBS=$(SRAM_LIB) $(PYTHON) scripts/idle_power.py --idle $(POWER_IDLE) --workload $(POWER_WORKLOAD) \
 	  --idle-log $(POWER_IDLE_LOG) --workload-log $(POWER_WORKLOAD_LOG) --netlist $(POWER_NETLIST) \
-	  --design $(POWER_DESIGN) --spef $(POWER_SPEF) --sdc $(POWER_SDC) --scope $(POWER_SCOPE) \
-	  --sta "$(STA) -no_splash -exit" --work $(POWER_DIR)/measure
+	  --design pjc_top --spef $(POWER_SPEF) --sdc constraints/pjc_top/func.sdc --scope pjc_tb/dut \
+	  --corner $(POWER_CORNER) --sta "$(STA) -no_splash -exit" --work $(POWER_DIR)/pjc_top/measure
+
+# The same for the lane alone, with its idle run against its filter run. The lane bench prints no windows,
+# so whole runs are compared, and the idle run's 200 words of traffic between its two idle spells count as idle.
+check-idle-power-lane: $(POWER_DIR)/pjc_lane/idle.vcd $(POWER_DIR)/pjc_lane/filter.vcd scripts/idle_power.py \
+  scripts/cell_power.tcl
+	@$(PYTHON) scripts/idle_power.py --idle $(POWER_DIR)/pjc_lane/idle.vcd --workload $(POWER_DIR)/pjc_lane/filter.vcd \
+	  --netlist $(POWER_DIR)/pjc_lane/6_final.v --design pjc_lane --spef $(POWER_DIR)/pjc_lane/6_final.spef \
+	  --sdc constraints/pjc_lane/func.sdc --scope pjc_lane_tb/dut --corner $(POWER_CORNER) \
+	  --sta "$(STA) -no_splash -exit" --work $(POWER_DIR)/pjc_lane/measure

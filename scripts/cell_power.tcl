@@ -3,6 +3,10 @@
 source scripts/load_design.tcl
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "typ"}]
+
+# Take the top's constraints in their flat form, because the lanes come in as netlists. In their block form
+# they name the lanes' hierarchical pins, on which the power report crashes.
+set ::flat_netlist 1
 load_design $corner
 set_propagated_clock [all_clocks]
 

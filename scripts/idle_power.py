@@ -14,6 +14,9 @@ LIMIT = 12.0
 SCRIPT = Path(__file__).resolve().parent / "cell_power.tcl"
 UNITS = {"s": 1e12, "ms": 1e9, "us": 1e6, "ns": 1e3, "ps": 1.0, "fs": 1e-3}
 
+# The benches print their window edges to 0.1 ns and finish right after the end
+ROUNDING_PS = 100.0
+
 
 def bench_window(log, run):
     # Return the start and end in ns of the measured window that a bench log gives
@@ -41,6 +44,7 @@ def cut_vcd(source, target, start_ns, end_ns):
         start = round(start_ns * 1e3 / scale)
         end = round(end_ns * 1e3 / scale)
         opened = False
+        time = 0
         for line in vcd:
             if line.startswith("#"):
                 time = int(line[1:])
@@ -61,19 +65,32 @@ def cut_vcd(source, target, start_ns, end_ns):
             values[identifier] = line
             if opened:
                 out.write(line)
-    raise ValueError(f"{source} ends before {end_ns} ns")
+
+        # Close at the last time step when the run ends within the rounding of the printed end
+        if opened and (end - time) * scale < ROUNDING_PS:
+            out.write(f"#{time}\n")
+            return
+    raise ValueError(f"{source} ends at {time * scale / 1e3:.3f} ns, before {end_ns} ns")
 
 
 def measure(args, activity, log):
-    # Run the power script on one activity file and return the standard-cell power in mW, or None
+    # Run the power script on one activity file and return the standard-cell power in mW, or what went wrong
     environment = dict(os.environ, NETLIST=" ".join(args.netlist), DESIGN=args.design, SPEF=" ".join(args.spef),
                        SDC=args.sdc, ACTIVITY=activity, SCOPE=args.scope, CORNER=args.corner)
     with open(log, "w") as output:
         status = subprocess.run(shlex.split(args.sta) + [str(SCRIPT)], stdout=output, stderr=subprocess.STDOUT,
                                 env=environment).returncode
-    found = re.search(r"^cell_power: ([\d.eE+-]+) mW", Path(log).read_text(), re.M)
+    text = Path(log).read_text()
+    found = re.search(r"^cell_power: ([\d.eE+-]+) mW", text, re.M)
     if status != 0 or not found:
-        return None
+        return f"no power figure (exit {status})"
+
+    # Every pin must take its activity from the simulation, or the netlists differ from the simulated ones
+    missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if not missing:
+        return "no count of pins without activity"
+    if int(missing.group(1)):
+        return f"{missing.group(1)} pins without activity"
     return float(found.group(1))
 
 
@@ -121,8 +138,8 @@ def main():
         futures = {name: pool.submit(measure, args, activity, work / f"{name}.log") for name, activity in runs.items()}
         power = {name: future.result() for name, future in futures.items()}
     for name, value in power.items():
-        if value is None:
-            print(f"FAIL {name} run: no power figure, see {work / (name + '.log')}")
+        if isinstance(value, str):
+            print(f"FAIL {name} run: {value}, see {work / (name + '.log')}")
             print("idle_power: 0 passed, 1 failed")
             return 1
         print(f"  {name}: {value:.3f} mW in standard cells ({runs[name]})")

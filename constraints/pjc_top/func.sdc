@@ -32,11 +32,26 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# Lane pins
+# A lane is a block here. In the flat netlist of the flat timing script, which sets flat_netlist, its pin is a
+# module's pin that the timer takes for no reference, so the first cell pin behind it stands for it
+proc lane_pin {lane name} {
+  if {![info exists ::flat_netlist] || !$::flat_netlist} {
+    return [get_pins u_lane$lane/$name]
+  }
+  foreach pin [get_pins -of_objects [get_nets u_lane$lane/$name] -filter "direction == input"] {
+    if {![get_property $pin is_hierarchical]} {
+      return $pin
+    }
+  }
+  error "lane_pin: no cell pin behind u_lane$lane/$name"
+}
+
 # ADC inputs
 # Count each lane's budget from rx_clk at its own lane pin, so the top's route of rx_clk is not charged to the ADC
 for {set k 0} {$k < $lanes} {incr k} {
   set adc_inputs [get_ports [list adc_data${k}[*] adc_mark$k]]
-  set lane_pin [list -clock rx_clk$k -reference_pin [get_pins u_lane$k/rx_clk]]
+  set lane_pin [list -clock rx_clk$k -reference_pin [lane_pin $k rx_clk]]
   set_input_delay {*}$lane_pin -max 420 $adc_inputs
   set_input_delay {*}$lane_pin -min 150 $adc_inputs
 }
@@ -75,7 +90,7 @@ for {set k 0} {$k < $lanes} {incr k} {
   set rx_chains [list scan_in[[expr {4 * $k + 2}]] scan_in[[expr {4 * $k + 3}]]]
   set core_chain_outputs [list scan_out[[expr {4 * $k}]] scan_out[[expr {4 * $k + 1}]]]
   set rx_chain_outputs [list scan_out[[expr {4 * $k + 2}]] scan_out[[expr {4 * $k + 3}]]]
-  set lane_pin [list -clock rx_clk$k -reference_pin [get_pins u_lane$k/rx_clk]]
+  set lane_pin [list -clock rx_clk$k -reference_pin [lane_pin $k rx_clk]]
   set_input_delay {*}$core_edge -max $scan_core_delay [get_ports $core_chains]
   set_input_delay {*}$core_edge -min 0 [get_ports $core_chains]
   set_input_delay {*}$lane_pin -max $scan_core_delay [get_ports $rx_chains]
@@ -102,9 +117,15 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
-# Bound core_rst_n into each lane's own reset synchronizers the same way, at the lane pin
-set_max_delay $core_period -ignore_clock_latency -to [get_pins u_lane*/core_rst_n]
-set_false_path -hold -to [get_pins u_lane*/core_rst_n]
+# Bound core_rst_n into each lane at the lane pin
+# The lane's own path from its pin to its reset synchronizers takes up to 140 ps more, and the release must reach
+# them within one period, so the top keeps 600 ps of it. A flat netlist needs no such bound, because the one from
+# the port reaches those synchronizers
+set lane_reset_share 600
+if {![info exists ::flat_netlist] || !$::flat_netlist} {
+  set_max_delay $lane_reset_share -ignore_clock_latency -to [get_pins u_lane*/core_rst_n]
+  set_false_path -hold -to [get_pins u_lane*/core_rst_n]
+}
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

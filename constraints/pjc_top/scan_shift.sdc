@@ -53,8 +53,11 @@ set_max_delay $scan_period -ignore_clock_latency -from [get_ports {core_rst_n ax
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n}]
 
 # Bound core_rst_n into each lane's own reset synchronizers the same way, at the lane pin
-set_max_delay $scan_period -ignore_clock_latency -to [get_pins u_lane*/core_rst_n]
-set_false_path -hold -to [get_pins u_lane*/core_rst_n]
+# A flat netlist needs no such bound, because the one from the ports reaches those synchronizers
+if {![info exists ::flat_netlist] || !$::flat_netlist} {
+  set_max_delay $scan_period -ignore_clock_latency -to [get_pins u_lane*/core_rst_n]
+  set_false_path -hold -to [get_pins u_lane*/core_rst_n]
+}
 
 # Derates
 set_timing_derate -early -cell_delay 0.95

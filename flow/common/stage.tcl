@@ -27,10 +27,9 @@ proc read_constraints {sdc log {mode ""}} {
   close $channel
   # A fast-corner Liberty arc that its cell lacks (STA-1122) is reported at the first timing update, which
   # reading constraints can start, and a mode with two scenes (STA-1556) is told once per mode, so neither
-  # is a fault of the constraints. Nor is a block's input that case analysis holds constant (STA-3793), such
-  # as a lane's chain input gated by scan_mode at the top.
+  # is a fault of the constraints.
   foreach line [split $text \n] {
-    if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1122|STA-1556|STA-3793} $line]} {
+    if {[regexp {WARNING|ERROR|Warning|Error} $line] && ![regexp {STA-1122|STA-1556} $line]} {
       error "constraints $sdc: $line"
     }
   }
@@ -94,8 +93,6 @@ proc check_constrained {log} {
     set heading ""
     set unread {}
     foreach line [split [string trim $text] \n] {
-      # A block's input that case analysis holds constant (STA-3793) is a note on the block's model
-      if {[regexp {STA-3793} $line]} continue
       if {[regexp {^Warning: (.*)$} $line -> heading]} {
         if {![string match "*unconstrained endpoint*" $heading]} {
           lappend failures "$heading in mode $mode"

@@ -124,4 +124,14 @@ source flow/top/pins.tcl
 # Build the power grid
 source flow/top/grid.tcl
 
+# Keep M6 and M7 signal wires out of the south margin
+# The margin is 2 um of rows under the lane row, which the ADC wires cross on M5 and the rx_clk chains run along
+# on M4. Left open up to the lanes, the global router sent the wrap nets along it on M6, far over its tracks, so
+# they cross the die in the strip
+foreach layer {M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] 0 0 \
+    [expr {round($die_width * $dbu)}] [expr {round($lane_y * $dbu)}]
+}
+puts "floorplan: M6 and M7 kept out of the south margin"
+
 save_stage floorplan

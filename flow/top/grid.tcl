@@ -30,16 +30,17 @@ puts [format "grid: M6 straps every %.3f um from %.3f um, as in the lanes" $m6_p
 
 # Grid of the strip, channels and margins
 # M1, M2 and M5 follow the kit's rails and straps. M7 runs over the lanes at their M6 pitch, so each M7 pair
-# crosses every M6 pair of a lane. M8 and M9 carry the supply from the bumps, with two M9 pairs to each 50 um
-# bump pitch
+# crosses every M6 pair of a lane. M8 and M9 carry the supply from the bumps at 2 um, the widest that the LEF
+# allows, with four M9 pairs to each 50 um bump pitch. At 1.6 um with two M9 pairs, the top dropped 6.5% at
+# sign-off, where it may drop 2%
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {$m6_pitch / 2 - 0.544}] -pitch $m6_pitch -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 4.25 -pitch 12.5 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -48,15 +48,17 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $west_names -region left:[join $strip_band -]
 
-# Put the scan ports on the west edge below the SRAM of lane 0
+# Put the scan ports on the west edge between the SRAM of lane 0 and the strip
+# The lanes' chain inputs are timed in functional mode within 30% of the period at both levels, and from below
+# the SRAM the wire to lane 7 missed by 10 ps, so the ports stand as close to the strip as the SRAM lets them
 set scan_names {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
     lappend scan_names [$bterm getName]
   }
 }
-set ram_bottom [expr {$lane_y + $ram_rise}]
-set scan_band [list [expr {$lane_y + $halo}] [expr {$ram_bottom - $halo}]]
+set ram_top [expr {$lane_y + $ram_rise + $ram_height}]
+set scan_band [list [expr {$ram_top + $halo}] [expr {$lane_top - $halo}]]
 set_io_pin_constraint -pin_names $scan_names -region left:[join $scan_band -]
 
 place_pins -hor_layers $horizontal_pin_layers -ver_layers $vertical_pin_layer -corner_avoidance $core_margin

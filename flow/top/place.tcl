@@ -50,22 +50,38 @@ keep_in_region register_file {^u_regfile\.} \
 keep_in_region control {^u_(deskew|sequencer|dm_ctrl)\.} \
   [list [expr {$centre - $unit_width / 2}] $strip_bottom [expr {$centre + $unit_width / 2}] [$core yMax]]
 
-# Route the wrap paths high
+# Space out the wrap registers of lane 0
+# SRAM 7's read data reach lane 0 through two registers, in three hops across the die. Left to the placer, the
+# second register stood far from lane 0 and its hop missed by 57 ps on the routed wires. So the first is kept
+# halfway along the strip and the second at the west end, next to lane 0
+set wrap_width [expr {round(20.0 * $units)}]
+set wrap_west [expr {[$core xMin] + $unit_width}]
+keep_in_region wrap_stage {^west_wrap_stage\\?\[} \
+  [list [expr {$centre - $unit_width / 2 - $wrap_width}] $strip_bottom [expr {$centre - $unit_width / 2}] [$core yMax]]
+keep_in_region wrap {^west_wrap\\?\[} [list $wrap_west $strip_bottom [expr {$wrap_west + $wrap_width}] [$core yMax]]
+
+# Route the wrap paths and the lanes' chain inputs high
 # Lane 7's east samples come from SRAM 0 at the far west, and lane 0's west samples from SRAM 7 through two
-# registers, each in one cycle across the die. Give those nets M6 and M7, whose lower resistance needs fewer repeaters
-set wrap_nets {}
+# registers, each in one cycle across the die. The lanes' chain inputs all enter on the west edge and are timed in
+# functional mode too, within the 30% budgets at both levels. Give those nets M6 and M7, whose lower resistance
+# needs fewer repeaters
+set high_nets {}
 foreach {lane pins} {u_lane7 nb_east_in* u_lane0 nb_west_in*} {
   foreach pin [get_pins $lane/$pins] {
-    lappend wrap_nets [get_nets -of_objects $pin]
+    lappend high_nets [get_nets -of_objects $pin]
   }
 }
 foreach pin [get_pins -of_objects [get_cells {west_wrap*}]] {
   if {![get_property $pin is_clock]} {
-    lappend wrap_nets [get_nets -of_objects $pin]
+    lappend high_nets [get_nets -of_objects $pin]
   }
 }
-set_net_routing -layers M6-M7 [lsort -unique $wrap_nets]
-puts "place: [llength [lsort -unique $wrap_nets]] wrap nets kept to M6 and M7"
+foreach pin [get_pins {u_lane*/scan_in[*]}] {
+  lappend high_nets [get_nets -of_objects $pin]
+}
+set high_nets [lsort -unique $high_nets]
+stage_hook keep_layers M6-M7 $high_nets
+puts "place: [llength $high_nets] wrap and lane chain input nets kept to M6 and M7"
 
 # Place for timing and routability
 # The top's cells fill about a fifth of the strip. A density near the plan's 52% keeps each unit together and
@@ -81,28 +97,39 @@ stitch_chains core_clk {scan_in[32] scan_in[33]} {scan_out[32] scan_out[33]} $sc
 stitch_chains axi_clk {scan_in[34]} {scan_out[34]} $scan_band
 
 # Gate each chain end with scan_mode
-# scan_out must stay low in functional mode, so an AND gate stands between the last flop and the port
+# scan_out must stay low in functional mode, so an AND gate stands between each chain's last flop and its port.
+# A lane's stitched chain drives its scan_out pin in both modes, so its gate stands at the port. That also keeps
+# the far lanes' chain wires, which cross the die, out of the functional mode's timing. The chain end moves to a
+# net of its own, so that the port's net, which the netlist names after the port, has the gate as its one driver
 proc gate_scan_output {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
-  set chain_end [$port getNet]
+  set port_net [$port getNet]
   set index [string map {"scan_out\[" "" "\]" ""} $port_name]
-  set gated [odb::dbNet_create $block scan_out_gated_$index]
-  $port disconnect
-  $port connect $gated
+  set chain_end [odb::dbNet_create $block scan_chain_end_$index]
+  set driver NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$index]
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
-  [$gate findITerm Y] connect $gated
-  foreach iterm [$chain_end getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $gate setLocation {*}[[$iterm getInst] getLocation]
-    }
+  [$gate findITerm Y] connect $port_net
+  if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
+    $gate setLocation {*}[$driver getLocation]
+  } else {
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $gate setLocation [$core xMin] [expr {max([$core yMin], [$box yMin])}]
   }
   $gate setPlacementStatus PLACED
 }
-foreach port {scan_out[32] scan_out[33] scan_out[34]} {
-  gate_scan_output $port
+for {set index 0} {$index < 35} {incr index} {
+  gate_scan_output scan_out\[$index\]
 }
 global_connect
 
@@ -110,7 +137,14 @@ global_connect
 source flow/top/constrained.tcl
 
 # Buffer the ports, then repair slew, load and long nets, the scan enable among them
+# The chain outputs are constant in functional mode, so the port buffering passes them by and they get one here.
+# The clock ports get theirs with the trees
 buffer_ports
+set clock_ports {core_clk axi_clk scan_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 rx_clk4 rx_clk5 rx_clk6 rx_clk7}
+foreach port [bare_ports [concat $clock_ports {scan_en scan_mode}]] {
+  buffer_port $port BUFx4_ASAP7_75t_R
+}
+global_connect
 repair_design
 detailed_placement
 
