@@ -78,3 +78,23 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 3,558.5
+   * - :doc:`r05_top_route`
+     - top
+     - ``34f603e``
+     - placement, 13 taps
+     - +1.8
+     - 0
+     - +9.7 (ideal clocks)
+     - 0
+     -
+     - 2,027
+   * - :doc:`r05_top_route`
+     - top
+     - ``34f603e``
+     - GDS and sign-off, 13 taps
+     - -9.6 (sign-off -18.4)
+     - -13.0
+     - +12.3 (sign-off -6.8)
+     - 0
+     - 0
+     - 2,342
