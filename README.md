@@ -37,7 +37,7 @@ timing view where it involves the SRAMs, so those are estimates.
 | rx_clk skew at the capture flops | <= 80 ps | 6.5 ps | [r04](runs/r04_lane_route.rst) |
 | Gray buses, launch to first synchronizer flop | <= 700 ps | 150 ps write, 127 ps read (lane) | [r04](runs/r04_lane_route.rst) |
 | Gray buses, bit spread | <= 120 ps | 16 ps write, 11 ps read (lane) | [r04](runs/r04_lane_route.rst) |
-| Idle standard-cell power | <= 12% of full load | not measured | |
+| Idle standard-cell power | <= 12% of full load | 3.8% (5.6 of 145.8 mW, TT, SRAMs left out) | `make check-idle-power` on the routed top of 17:46 |
 | SLVT share | <= 32% of cells | lane 2.6% | [r04](runs/r04_lane_route.rst) |
 | Static IR drop | lane 1%, top 2% | lane 0.59%; top 9.7% (miss) | [r04](runs/r04_lane_route.rst), [r05](runs/r05_top_route.rst) |
 | Lane starting utilization | 58% | 57.2% | [r02](runs/r02_lane_place.rst) |
@@ -69,7 +69,9 @@ Open:
 - Top: static IR drop, the last setup and hold paths, slew after repeaters,
   the flat insertion-delay and skew figures across the hierarchy, the 16 Gray
   buses measured flat, and the top's starting utilization.
-- Idle-power measurement on the final netlists.
+- The lane-level idle-power check compares whole runs, and the lane bench's
+  idle run holds a spell of traffic, so it reads 35.2%; the lane bench needs
+  window figures.
 - RTL freeze has not been declared.
 
 ## Using the repository
