@@ -41,6 +41,23 @@ proc slew_violations {} {
 extract_stage $stage
 report_stage eco_routed
 
+# Repair the slew of the test controls' trees with their case analysis lifted
+# This comes ahead of the timing repair, whose rounds then take back what the new buffers cost elsewhere. A margin
+# of 10% covers sign-off's extraction, which read one lane's scan_en pin 1 ps over its limit without it
+set slew_margin 10
+lift_test_controls
+set slew_misses [slew_violations]
+if {$slew_misses} {
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin
+  detailed_placement
+  global_route -end_incremental
+  route_detail M2 M7 [file join $reports_dir eco.drc.rpt]
+  extract_stage $stage
+}
+puts "eco: $slew_misses pins over their slew limit with the test controls free, before the repair"
+restore_test_controls
+
 # Repair where the routed layout misses or comes within the margins, routing the changed nets again
 # A single round of repair and routing left new detours that missed by up to 200 ps, so the router's own routed
 # repair runs where it is given, which routes, extracts and judges each round and takes bad ones back
@@ -63,19 +80,8 @@ if {$missed} {
 } else {
   puts "eco: timing is met with the margins on the routed wires"
 }
-
-# Repair the slew of the test controls' trees with their case analysis lifted
 lift_test_controls
-set slew_misses [slew_violations]
-if {$slew_misses} {
-  global_route -start_incremental
-  repair_design
-  detailed_placement
-  global_route -end_incremental
-  route_detail M2 M7 [file join $reports_dir eco.drc.rpt]
-  extract_stage $stage
-  puts "eco: $slew_misses pins over their slew limit before the repair, [slew_violations] after"
-}
+puts "eco: [slew_violations] pins over their slew limit with the test controls free"
 restore_test_controls
 
 set stage_overflow 0
