@@ -155,4 +155,4 @@ lane-images: $(LANE_IMAGES)
 # Whole sign-off of the lane, on the final layout, its GDS and the synthesized netlist
 lane-signoff: $(LANE_DIR)/6_final.gds $(LANE_DIR)/1_synth.v
 	@echo "== lane sign-off, report in build/signoff/pjc_lane"
-	@$(SIGNOFF) run signoff/pjc_lane.toml -j $(THREADS) 2>&1 | tail -n 40
+	@$(SIGNOFF) run signoff/pjc_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tail -n 40
