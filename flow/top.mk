@@ -64,7 +64,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(LANE_DIR)/6_final.gds flow/top/
 # Whole sign-off of the top, on its final layout and GDS; the lane's own run must have passed first
 top-signoff: $(TOP_DIR)/6_final.gds $(TOP_DIR)/synth/pjc_top.v
 	@echo "== top sign-off, report in build/signoff/pjc_top"
-	$(SIGNOFF) run signoff/pjc_top.toml -j $(THREADS) 2>&1 | tail -n 60
+	$(SIGNOFF) run signoff/pjc_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tail -n 60
 
 # Flat timing across the hierarchy
 # The lane's netlist and parasitics come from its final DEF. Each mode and corner is timed in a session of its
