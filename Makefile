@@ -36,6 +36,7 @@ help:
 	@echo "make lane-early       early sign-off of the lane's constraints and taps"
 	@echo "make lane-signoff     the whole sign-off of the routed lane"
 	@echo "make ci-lane          the lane's continuous-integration run"
+	@echo "make signoff          every level to GDS, both sign-off runs, flat timing and the project's checks"
 
 ci: ci-lane
 
@@ -47,3 +48,16 @@ include tools/flow.mk tools/sim.mk
 
 # Top level, once its flow exists
 -include tools/top.mk flow/top.mk flow/checks.mk tools/checks.mk flow/ci.mk
+
+# Whole sign-off
+# Every level is built from its RTL to GDS, the lane's views are written, both levels run the whole sign-off
+# command, and the flat timing and the project's own checks follow. Every step runs even when one before it
+# fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes the run table's rows.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for target in lane-gds lane-views lane-signoff top-gds top-signoff top-flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || { echo "FAIL make $$target"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory -k checks || { echo "FAIL make checks"; status=1; }; \
+	exit $$status

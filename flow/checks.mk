@@ -12,6 +12,7 @@ SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
+SRAM_MODEL := tb/fakeregfile_128x64.sv
 
 # Stages that the checks read
 # The floorplan check runs on the placed layouts in CI; the others take the final ones.
@@ -19,10 +20,10 @@ LANE_PLACED ?= 3_3_place
 LANE_STITCHED ?= 3_2_stitch
 LANE_FINAL ?= 6_final
 TOP_PLACED ?= place
-TOP_FINAL ?= place
+TOP_FINAL ?= 6_final
 
 .PHONY: help-checks checks check-floorplan-lane check-floorplan-top check-utilization check-slvt \
-  check-scan-lane check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power \
+  check-scan-lane check-scan-top check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power \
   check-idle-power-lane
 
 help-checks:
@@ -30,16 +31,17 @@ help-checks:
 	@echo "make check-floorplan-top   placed top against the floorplan and scan targets"
 	@echo "make check-utilization     starting utilization of both levels"
 	@echo "make check-slvt            share of SLVT cells, per level and in all"
-	@echo "make check-scan-lane       scan shift through every chain of the stitched lane"
+	@echo "make check-scan-lane       scan shift through every chain of the final lane"
+	@echo "make check-scan-top        the same for the final top with its eight lanes"
 	@echo "make check-gray-lane       latency and bit spread of the lane's Gray pointer buses"
 	@echo "make check-clocks-lane     insertion delay and skew of the lane's clock trees"
 	@echo "make check-gray-top        the same for all 16 buses, flat across the top"
 	@echo "make check-clocks-top      the same for the top's clock trees, flat across the top"
 	@echo "make check-idle-power      idle standard-cell power against full load"
-	@echo "make check-idle-power-lane the same for the lane alone, over whole runs"
+	@echo "make check-idle-power-lane the same for the lane alone, over its own windows"
 
-checks: check-floorplan-lane check-floorplan-top check-slvt check-scan-lane check-gray-top check-clocks-top \
-  check-idle-power
+checks: check-floorplan-lane check-floorplan-top check-utilization check-slvt check-scan-lane check-scan-top \
+  check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power
 
 # Floorplan and scan targets
 LANE_FLOORPLAN_ARGS = --synth $(LANE_DIR)/1_synth.v --lef $(KIT_LEFS) --flow $(wildcard flow/lane/*.tcl)
@@ -64,11 +66,16 @@ check-utilization: $(LANE_DIR)/$(LANE_PLACED).odb $(TOP_DIR)/$(TOP_PLACED).odb
 check-slvt: $(LANE_DIR)/$(LANE_FINAL).odb $(TOP_DIR)/$(TOP_FINAL).odb
 	@$(PYTHON) scripts/check_slvt.py --top $(TOP_DIR)/$(TOP_FINAL).def --block pjc_lane $(LANE_DIR)/$(LANE_FINAL).def
 
-# Scan shift
-# In scan_shift the top's clock mux feeds scan_clk to the lane's core_clk pin, so the bench drives both.
-check-scan-lane: $(LANE_DIR)/$(LANE_STITCHED).v scripts/scan_shift.py
+# Scan shift through the final netlists
+# In scan_shift the top's clock mux feeds scan_clk to the lane's core_clk pin, so the lane's bench drives both.
+check-scan-lane: $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).v scripts/scan_shift.py
 	@$(PYTHON) scripts/scan_shift.py --netlist $< --top pjc_lane --models $(CELL_MODELS) \
 	  --simulator "$(SCAN_SIM)" --work $(CHECKS_DIR)/scan_lane --shift-clocks scan_clk core_clk --chains 4
+
+check-scan-top: $(CHECKS_DIR)/pjc_top/$(TOP_FINAL).v $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).v scripts/scan_shift.py
+	@$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_DIR)/pjc_top/$(TOP_FINAL).v $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).v \
+	  --top pjc_top --models $(CELL_MODELS) $(abspath $(SRAM_MODEL)) --simulator "$(SCAN_SIM)" --work $(CHECKS_DIR)/scan_top \
+	  --shift-clocks scan_clk --chains 35
 
 # Netlist and parasitics of a lane stage: extracted when routed, estimated from placement before
 $(CHECKS_DIR)/pjc_lane/%.spef: $(LANE_DIR)/%.odb scripts/parasitics.tcl
@@ -82,16 +89,25 @@ $(CHECKS_DIR)/pjc_lane/%.v: $(CHECKS_DIR)/pjc_lane/%.spef ;
 LANE_TIMING_ENV = NETLIST=$(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).v SPEF=$(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).spef \
   DESIGN=pjc_lane SDC=constraints/pjc_lane/func.sdc
 
-# Gray pointer buses and clock trees of the lane, at the slow corner
+# Gray pointer buses and clock trees of the lane, one corner a run
 # A stage before the clock tree is timed with ideal clocks (GRAY_CLOCKS=ideal).
 GRAY_CLOCKS ?= propagated
+TIMING_CORNERS ?= slow typ fast
+
+# Run a timing script at every corner: $(1) environment, $(2) script, $(3) log stem, $(4) prefix of its lines
+define timing_corners
+	@status=0; for corner in $(TIMING_CORNERS); do \
+	  $(1) CORNER=$$corner $(STA) -no_splash -exit $(2) > $(3).$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|$(4)|Error)' $(3).$$corner.log; \
+	  tail -n 1 $(3).$$corner.log | grep -q "^$(4) $$corner: [0-9]* passed, 0 failed$$" || status=1; \
+	done; exit $$status
+endef
+
 check-gray-lane: $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).spef scripts/gray_bus.tcl
-	@$(LANE_TIMING_ENV) CLOCKS=$(GRAY_CLOCKS) $(STA) -no_splash -exit scripts/gray_bus.tcl 2>&1 \
-	  | tee $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).gray.log | grep -E '^(PASS|FAIL|gray_bus|Error)'
+	$(call timing_corners,$(LANE_TIMING_ENV) CLOCKS=$(GRAY_CLOCKS),scripts/gray_bus.tcl,$(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).gray,gray_bus)
 
 check-clocks-lane: $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).spef scripts/clock_tree.tcl
-	@$(LANE_TIMING_ENV) $(STA) -no_splash -exit scripts/clock_tree.tcl 2>&1 \
-	  | tee $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).clocks.log | grep -E '^(PASS|FAIL|clock_tree|Error)'
+	$(call timing_corners,$(LANE_TIMING_ENV),scripts/clock_tree.tcl,$(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).clocks,clock_tree)
 
 # Netlist and parasitics of a top stage, with the lanes and SRAMs as blocks
 $(CHECKS_DIR)/pjc_top/%.spef: $(TOP_DIR)/%.odb scripts/parasitics.tcl $(LANE_DIR)/views/pjc_lane.lef
@@ -111,12 +127,10 @@ TOP_TIMING_ENV = NETLIST="$(CHECKS_DIR)/pjc_top/$(TOP_FINAL).v $(CHECKS_DIR)/pjc
   DESIGN=pjc_top SDC=constraints/pjc_top/func.sdc MACRO_LIBS=$(SRAM_LIB) LANES="$(LANES)"
 
 check-gray-top: $(TOP_TIMING_INPUTS) scripts/gray_bus.tcl
-	@$(TOP_TIMING_ENV) CLOCKS=$(GRAY_CLOCKS) $(STA) -no_splash -exit scripts/gray_bus.tcl 2>&1 \
-	  | tee $(CHECKS_DIR)/pjc_top/$(TOP_FINAL).gray.log | grep -E '^(PASS|FAIL|gray_bus|Error)'
+	$(call timing_corners,$(TOP_TIMING_ENV) CLOCKS=$(GRAY_CLOCKS),scripts/gray_bus.tcl,$(CHECKS_DIR)/pjc_top/$(TOP_FINAL).gray,gray_bus)
 
 check-clocks-top: $(TOP_TIMING_INPUTS) scripts/clock_tree.tcl
-	@$(TOP_TIMING_ENV) $(STA) -no_splash -exit scripts/clock_tree.tcl 2>&1 \
-	  | tee $(CHECKS_DIR)/pjc_top/$(TOP_FINAL).clocks.log | grep -E '^(PASS|FAIL|clock_tree|Error)'
+	$(call timing_corners,$(TOP_TIMING_ENV),scripts/clock_tree.tcl,$(CHECKS_DIR)/pjc_top/$(TOP_FINAL).clocks,clock_tree)
 
 # Idle power
 # The bench's runs are simulated on the final netlists with the kit's cell models, each dumping the activity
@@ -183,11 +197,13 @@ check-idle-power: $(POWER_IDLE) $(POWER_WORKLOAD) $(POWER_IDLE_LOG) $(POWER_WORK
 	  --design pjc_top --spef $(POWER_SPEF) --sdc constraints/pjc_top/func.sdc --scope pjc_tb/dut \
 	  --corner $(POWER_CORNER) --sta "$(STA) -no_splash -exit" --work $(POWER_DIR)/pjc_top/measure
 
-# The same for the lane alone, with its idle run against its filter run. The lane bench prints no windows,
-# so whole runs are compared, and the idle run's 200 words of traffic between its two idle spells count as idle.
-check-idle-power-lane: $(POWER_DIR)/pjc_lane/idle.vcd $(POWER_DIR)/pjc_lane/filter.vcd scripts/idle_power.py \
-  scripts/cell_power.tcl
+# The same for the lane alone, with its idle run against its filter run, over the windows that the lane bench
+# prints. The idle window is the spell after the disable and clear, and the sustained window runs from the first
+# corrected word out to the last case word in.
+check-idle-power-lane: $(POWER_DIR)/pjc_lane/idle.vcd $(POWER_DIR)/pjc_lane/filter.vcd \
+  $(POWER_DIR)/pjc_lane/idle.sim.log $(POWER_DIR)/pjc_lane/filter.sim.log scripts/idle_power.py scripts/cell_power.tcl
 	@$(PYTHON) scripts/idle_power.py --idle $(POWER_DIR)/pjc_lane/idle.vcd --workload $(POWER_DIR)/pjc_lane/filter.vcd \
+	  --idle-log $(POWER_DIR)/pjc_lane/idle.sim.log --workload-log $(POWER_DIR)/pjc_lane/filter.sim.log \
 	  --netlist $(POWER_DIR)/pjc_lane/6_final.v --design pjc_lane --spef $(POWER_DIR)/pjc_lane/6_final.spef \
 	  --sdc constraints/pjc_lane/func.sdc --scope pjc_lane_tb/dut --corner $(POWER_CORNER) \
 	  --sta "$(STA) -no_splash -exit" --work $(POWER_DIR)/pjc_lane/measure

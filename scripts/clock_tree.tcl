@@ -3,12 +3,19 @@
 source scripts/load_design.tcl
 
 set core_insertion_limit 600.0
+set top_share_limit 320.0
+set lane_share_limit 240.0
 set core_skew_limit 100.0
 set lane_skew_limit 80.0
 set rx_insertion_limit 250.0
 set rx_skew_limit 80.0
 
-load_design slow
+# Load one corner a run, because a session with several mixes their clock latencies
+if {![info exists ::env(CORNER)]} {
+  error "CORNER names no corner"
+}
+set corner $::env(CORNER)
+load_design $corner
 set_propagated_clock [all_clocks]
 
 # LANES names the lane instances of a top, or is empty for a lane alone
@@ -17,7 +24,7 @@ set passed 0
 set failed 0
 
 proc judge {good text} {
-  puts "[expr {$good ? "PASS" : "FAIL"}] $text"
+  puts "[expr {$good ? "PASS" : "FAIL"}] $::corner: $text"
   incr ::[expr {$good ? "passed" : "failed"}]
 }
 
@@ -77,6 +84,17 @@ foreach lane [expr {$lanes eq "" ? [list ""] : $lanes}] {
   judge [expr {[spread $values] <= $lane_skew_limit}] [format \
     "core_clk skew within %s: %.0f ps over %d registers (limit %.0f)" \
     $name [spread $values] [llength $values] $lane_skew_limit]
+
+  # Split the insertion at the lane pin into the top's and the lane's shares of the plan
+  set pin_arrival [pin_arrival $lane core_clk]
+  set inside [expr {[tcl::mathfunc::max {*}$values] - $pin_arrival}]
+  if {$lane ne ""} {
+    judge [expr {$pin_arrival <= $top_share_limit}] [format \
+      "core_clk at the pin of %s: %.0f ps (the top's share %.0f)" $name $pin_arrival $top_share_limit]
+  }
+  judge [expr {$inside <= $lane_share_limit}] [format \
+    "core_clk insertion inside %s: %.0f ps at most from its pin (the lane's share %.0f)" \
+    $name $inside $lane_share_limit]
 }
 
 # Insertion of each rx_clk from its lane pin, and skew at the ADC capture flops
@@ -119,7 +137,7 @@ foreach lane [expr {$lanes eq "" ? [list ""] : $lanes}] {
     $clock [llength $capture] $name [spread $capture] $rx_skew_limit]
 }
 
-puts "clock_tree: $passed passed, $failed failed"
+puts "clock_tree $corner: $passed passed, $failed failed"
 if {$failed || !$passed} {
   exit 1
 }

@@ -12,14 +12,19 @@ set buses {
 }
 set bus_width 6
 
-load_design slow
+# Load one corner a run, because a session with several mixes their clock latencies
+if {![info exists ::env(CORNER)]} {
+  error "CORNER names no corner"
+}
+set corner $::env(CORNER)
+load_design $corner
 
 # Clocks are propagated on a layout with its tree, and ideal before it
 set clocks [expr {[info exists ::env(CLOCKS)] ? $::env(CLOCKS) : "propagated"}]
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-puts "gray_bus: [llength [get_cells -hierarchical *]] instances, $clocks clocks"
+puts "gray_bus $corner: [llength [get_cells -hierarchical *]] instances, $clocks clocks"
 
 # Return the clock arrival at the flop of a pin, which is 0 for ideal clocks
 proc clock_arrival {pin} {
@@ -43,35 +48,45 @@ foreach lane [expr {$lanes eq "" ? [list ""] : $lanes}] {
     set name [string trimleft "$prefix$bus" /]
     set sink_pins [get_pins -quiet $prefix$sinks/D]
     if {[llength $sink_pins] != $bus_width} {
-      puts "FAIL $name: [llength $sink_pins] synchronizer flops, not $bus_width"
+      puts "FAIL $corner: $name: [llength $sink_pins] synchronizer flops, not $bus_width"
       incr failed
       continue
     }
+    # Pair each synchronizer flop with the launch flop of the same bit
+    set launch_pins [dict create]
+    foreach cell [get_cells -quiet $prefix$sources] {
+      if {[regexp {\[(\d+)\]} [get_full_name $cell] -> bit]} {
+        dict set launch_pins $bit [$cell find_pin CLK]
+      }
+    }
+
+    # Take the latest arrival at each D pin, which only its own launch flop drives, because a path search
+    # takes minutes a bit on the flat top
     set delays {}
     set arrivals {}
     foreach sink $sink_pins {
-      set ends [find_timing_paths -from [get_cells $prefix$sources] -to $sink -path_delay max]
-      if {[llength $ends] == 0} {
-        puts "FAIL $name: no path to [get_full_name $sink]"
-        incr failed
-        continue
+      if {![regexp {\[(\d+)\]} [get_full_name $sink] -> bit] || ![dict exists $launch_pins $bit]} {
+        break
       }
-      set path [[lindex $ends 0] path]
-      set arrival [sta::time_sta_ui [$path arrival]]
-      set launch [clock_arrival [[$path start_path] pin]]
-      lappend delays [expr {$arrival - $launch}]
+      set arrival [tcl::mathfunc::max [get_property $sink arrival_max_rise] [get_property $sink arrival_max_fall]]
+      lappend delays [expr {$arrival - [clock_arrival [dict get $launch_pins $bit]]}]
       lappend arrivals [expr {$arrival - [clock_arrival $sink]}]
     }
-    if {[llength $delays] != $bus_width} continue
+    if {[llength $delays] != $bus_width} {
+      puts "FAIL $corner: $name: [dict size $launch_pins] launch flops for its $bus_width synchronizer flops"
+      incr failed
+      continue
+    }
     set delay [tcl::mathfunc::max {*}$delays]
     set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     set good [expr {$delay <= $delay_limit && $spread <= $spread_limit}]
-    puts [format "%s %s: delay %.0f ps (limit %.0f), spread %.0f ps (limit %.0f)" \
-      [expr {$good ? "PASS" : "FAIL"}] $name $delay $delay_limit $spread $spread_limit]
+    puts [format "%s %s: %s: delay %.0f ps (limit %.0f), spread %.0f ps (limit %.0f)" \
+      [expr {$good ? "PASS" : "FAIL"}] $corner $name $delay $delay_limit $spread $spread_limit]
     incr [expr {$good ? "passed" : "failed"}]
+    flush stdout
   }
 }
-puts "gray_bus: $passed passed, $failed failed"
+puts "gray_bus $corner: $passed passed, $failed failed"
 if {$failed || !$passed} {
   exit 1
 }

@@ -29,5 +29,8 @@ proc load_design {corner} {
       }
     }
   }
+  # Read the constraints as built, and with the lanes flat where their netlist is read too
+  set ::clock_tree_built 1
+  set ::flat_netlist [expr {[llength $::env(NETLIST)] > 1}]
   read_sdc $::env(SDC)
 }

@@ -604,6 +604,11 @@ module pjc_lane_tb;
     repeat (count) @(cycle_done);
   endtask
 
+  task automatic wait_until(int target);
+    while (cycle < target)
+      @(cycle_done);
+  endtask
+
   // Assert the reset away from both clock edges, then release it the same way
   task automatic apply_reset(int length);
     @(cycle_done);
@@ -691,6 +696,8 @@ module pjc_lane_tb;
     int line_count = 0;
     int mismatches = 0;
     int first;
+    int window_words;
+    real start_ns;
     foreach (stim_lines[index]) begin
       stim_lines[index] = '1;
       expect_lines[index] = '1;
@@ -732,10 +739,23 @@ module pjc_lane_tb;
       schedule_line(first + index, line[63:0], line[112 +: NBW], line[64 +: NBW], line[175:164], line[160],
                     expect_lines[index]);
     end
-    while (cycle < first + line_count + 12) begin
-      wait_cycles(500);
+
+    // Time the stretch in which every stage holds a word, from the first word out to the last word in
+    wait_until(first + 8);
+    require(eq_valid === 1'b1, "eq_valid low when the first word is due");
+    start_ns = $realtime;
+    window_words = eq_checked;
+    while (cycle < first + line_count) begin
+      wait_until(cycle + 500 < first + line_count ? cycle + 500 : first + line_count);
       report_progress();
     end
+    require(eq_checked - window_words == line_count - 8,
+            $sformatf("%0d words in the %0d cycles of the sustained window", eq_checked - window_words, line_count - 8));
+    $display("FIGURE sustained_start_ns %0.1f", start_ns);
+    $display("FIGURE sustained_end_ns %0.1f", $realtime);
+
+    wait_until(first + line_count + 12);
+    report_progress();
     require(eq_checked == line_count, $sformatf("%0d of %0d words came out", eq_checked, line_count));
     require(nb_checked == line_count, $sformatf("%0d of %0d neighbor words checked", nb_checked, line_count));
     require(seq_count > line_count, "the ADC words stopped");
@@ -1028,6 +1048,7 @@ module pjc_lane_tb;
 
   // idle: with cfg_enable low nothing moves while the ADC data toggles
   task automatic run_idle();
+    real start_ns;
     idle_random = 1'b0;
     apply_reset(RESET_CYCLES + 4);
     monitor_on = 1'b1;
@@ -1049,10 +1070,15 @@ module pjc_lane_tb;
     wait_cycles(12);
     idle_first = 1'b1;
     idle_on = 1'b1;
+    start_ns = $realtime;
     wait_cycles(300);
     idle_on = 1'b0;
     require(idle_checked >= 590, $sformatf("only %0d idle cycles checked", idle_checked));
     require(eq_checked == 200, $sformatf("%0d of 200 words between the idle spells", eq_checked));
+
+    // The power figure takes the second spell, the lane disabled after traffic
+    $display("FIGURE idle_start_ns %0.1f", start_ns);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
     finish_run($sformatf("%0d idle cycles", idle_checked));
   endtask
 
