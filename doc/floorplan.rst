@@ -543,30 +543,50 @@ Power grid
      - 0.120
      - 1.6
      - over each SRAM, joined to its M4 rails
+   * - M6 (SRAM grid)
+     - 0.288
+     - 2.304
+     - over each SRAM
+   * - M7 (SRAM grid)
+     - 0.544
+     - 2.8
+     - over each SRAM, joined to the top's M8
    * - M6
      - 0.288
      - 10.8
      - in line with the lanes' own M6 straps
    * - M7
      - 0.544
-     - 10.8
-     - over the whole die, joined to the lanes' M6 supply pins
+     - 5.4
+     - over the whole die, two pairs across every M6 pair of a lane
    * - M8
      - 2.0
-     - 10.8
-     - the widest strap the LEF allows
+     - 6.0
+     - the widest strap the LEF allows, at the spacing that long straps need
    * - M9
      - 2.0
      - 12.5
      - four strap pairs to each 50 um bump pitch, and the supply pins of the top
 
 The M6 straps take their offset, pitch and spacing from the lane's LEF, and
-the M7 straps the same pitch. The lanes' edge pins keep clear of their own
+the M7 straps half that pitch. The lanes' edge pins keep clear of their own
 strap bands, so the channel straps never meet a pin. The vias from M6 to M7
 are spaced at 0.078 um and those from M8 to M9 at 0.114 um, because the
 default V6 arrays break the deck's 45 nm spacing. After the grid is built,
 the script checks that each supply is in one piece and that every supply pin
 has a net.
+
+The static drop is analyzed with the supply fed from an assumed bump array of
+50 um pitch for each rail on M9. Each bump is a 16 um pad, so the analysis
+takes five feed points 4 um apart along the M9 strap under it
+(``[power] sources`` in ``signoff/pjc_top.toml``). The analysis draws the whole
+current of a lane, and of an SRAM, at a single point of its supply pins. For an
+SRAM that is 8.7 mW, its Liberty power at the workload plus the 2.5 mW that the
+specification assumes, so the grid over each SRAM reaches down from M8 through
+its own M7, M6 and M5 straps. With only M5 straps over the SRAMs, an SRAM's
+point dropped 35 mV from its own current. With M7 and M8 at 10.8 um, the point
+of a lane dropped 14 mV, the top's whole share of the drop, so both are at half
+that pitch or less.
 
 Routing
 ~~~~~~~
@@ -606,7 +626,7 @@ routes:
   lane's scan_clk pin, since functional mode holds it at 0 and the tree
   builder leaves it alone.
 
-The final layout gives these arrivals on extracted wires (ps):
+The r05 layout gave these arrivals on extracted wires (ps):
 
 .. list-table::
    :header-rows: 1
@@ -640,8 +660,14 @@ The final layout gives these arrivals on extracted wires (ps):
      - 221
      - 146
 
-The lanes' own trees add 190 to 240 ps at the slow corner, so no flop is more
-than about 570 ps from the core_clk pin. The lanes' pins come up to 7 ps past
-the 320 ps share of the top, and the register tree is 35 ps ahead of the core
-tree at the register file at the slow corner (21 ps at the fast corner), against
-30 ps planned. Both paths meet setup and hold as routed.
+Timed flat across the hierarchy on the layout of r06 (``make
+check-clocks-top``, late arrivals with the 5% derate), the lanes' pins see
+core_clk 360 to 386 ps after the block pin at the slow corner and 285 to 309 ps
+at the typical corner, so at the slow corner they are past the top's 320 ps
+share of the plan. The tree is balanced to the top's own registers behind the
+estimator's gate, which sit deepest. The lanes' own trees add 186 to 189 ps, no
+flop is more than 591 ps from the core_clk pin, and the skew across the
+hierarchy is 57 ps. At the register file the register tree arrives 6 ps after
+the core tree at the slow corner (sign-off's means of 542 and 536 ps over the
+port registers), where 30 ps ahead was planned, and the paths between the two
+trees meet setup and hold.

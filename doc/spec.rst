@@ -503,6 +503,16 @@ The sizes follow from the first synthesis and are derived in
 The lane's port budgets follow from the top's registers and wires and are
 derived in :doc:`floorplan`, section "Lane port budgets".
 
+RTL freeze
+----------
+
+The RTL in ``rtl/`` is frozen at commit ``935d283``, which set ``TAPS`` to 13.
+Every layout and sign-off run since then has been built from it. A later change
+to the RTL needs a reason from a sign-off report, a design review or a failing
+test, and its commit message must name that reason. Coverage of at least 90% of
+lines and branches at each level runs in continuous integration from the
+freeze on, with the mutant checks.
+
 Known limitations
 -----------------
 

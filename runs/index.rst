@@ -98,3 +98,13 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 2,342
+   * - :doc:`r06_top_grid`
+     - top
+     - ``594dffb``
+     - GDS and sign-off, new grid, hold margin 20 ps
+     - +30.7 (sign-off +32.0)
+     - 0
+     - +20.5 (sign-off +4.4)
+     -
+     - 0
+     - 2,519

@@ -8,42 +8,51 @@ lanes, each on its own clock, measures the phase drift of a pilot tone at
 eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 128x64 two-port SRAMs.
 
-![Placed top level](runs/img/pjc_top_place.png)
+![Routed top level](runs/img/pjc_top_final.png)
 
-**The design is not signed off.** The lane passes its whole sign-off run. The
-top has been routed to GDS and run through the whole sign-off, which still
-fails on static IR drop, a few setup and hold paths and clock-to-repeater
-slew; those items stand in `signoff/pending`.
+**The design is not signed off.** Both levels pass their whole sign-off runs
+(SIGNOFF PASS), but two of the specification's targets that the sign-off
+command does not measure are missed: the top's starting utilization, and the
+top's share of the core_clk insertion budget at the lane pins. Those items
+stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The lane's figures are
-from commit `52dd3fc`, the top's from the run recorded in
-[r05](runs/r05_top_route.rst). Every figure rests on the SRAM's typical-only
-timing view where it involves the SRAMs, so those are estimates.
+Figures come from the runs named in the last column. The top's figures are
+from the layout of commit `594dffb` ([r06](runs/r06_top_grid.rst)), the
+lane's from that of commit `b2ea55e` ([r04](runs/r04_lane_route.rst)). The
+`make check-*` figures were measured on those layouts. Every figure that
+involves the SRAMs rests on their typical-only timing view and their assumed
+power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 64 samples per cycle | 64 | top bench `+test=workload` |
+| Throughput | 64 samples per cycle | 64 | top sign-off, [r06](runs/r06_top_grid.rst) |
 | Lane setup, SS, both modes | >= 0 | +35.5 ps | [r04](runs/r04_lane_route.rst) |
 | Lane hold, FF, both modes | >= 0 | +10.0 ps | [r04](runs/r04_lane_route.rst) |
-| Top setup, SS | >= 0 | -18.4 ps, 5 endpoints (miss) | [r05](runs/r05_top_route.rst) |
-| Top hold, FF | >= 0 | -6.8 ps, 2 endpoints (miss) | [r05](runs/r05_top_route.rst) |
-| core_clk insertion, lane pin to flop | 240 ps (plan's share) | 179 to 191 ps | [r04](runs/r04_lane_route.rst) |
-| core_clk insertion, block pin to any flop | <= 600 ps | top flops 518 ps at SS; flat figure not measured | [r05](runs/r05_top_route.rst) |
-| core_clk skew within a lane | <= 80 ps | 11.7 ps | [r04](runs/r04_lane_route.rst) |
-| core_clk skew across the hierarchy | <= 100 ps | not measured flat | |
-| rx_clk insertion from the lane pin | <= 250 ps | 204 to 218 ps | [r04](runs/r04_lane_route.rst) |
-| rx_clk skew at the capture flops | <= 80 ps | 6.5 ps | [r04](runs/r04_lane_route.rst) |
-| Gray buses, launch to first synchronizer flop | <= 700 ps | 150 ps write, 127 ps read (lane) | [r04](runs/r04_lane_route.rst) |
-| Gray buses, bit spread | <= 120 ps | 16 ps write, 11 ps read (lane) | [r04](runs/r04_lane_route.rst) |
-| Idle standard-cell power | <= 12% of full load | 3.8% (5.6 of 145.8 mW, TT, SRAMs left out) | `make check-idle-power` on the routed top of 17:46 |
-| SLVT share | <= 32% of cells | lane 2.6% | [r04](runs/r04_lane_route.rst) |
-| Static IR drop | lane 1%, top 2% | lane 0.59%; top 9.7% (miss) | [r04](runs/r04_lane_route.rst), [r05](runs/r05_top_route.rst) |
-| Lane starting utilization | 58% | 57.2% | [r02](runs/r02_lane_place.rst) |
-| Top starting utilization | 52% | 9.6% (miss) | [r03](runs/r03_top_place.rst) |
-| Mutants caught, lane / top | 85% and 70% | 93% and 100% / 90% and 95% | CI |
-| Coverage, lines and branches | 90% | lane and top pass; top 97.8% and 96.0% | [r05](runs/r05_top_route.rst) |
+| Top setup, SS, both modes | >= 0 | +32.0 ps | [r06](runs/r06_top_grid.rst) |
+| Top hold, FF, both modes | >= 0 | +4.4 ps | [r06](runs/r06_top_grid.rst) |
+| Flat timing across the hierarchy | >= 0 | setup +30.9 ps at SS, hold +10.1 ps at FF (func); scan_shift +6.08 ns and +20.3 ps | `make top-flat-timing` |
+| core_clk insertion, block pin to any flop | <= 600 ps | 591 ps at SS, flat | `make check-clocks-top` |
+| core_clk at the lane pins | 320 ps (plan's share) | 360 to 386 ps at SS (miss) | `make check-clocks-top` |
+| core_clk insertion inside a lane | 240 ps (plan's share) | 186 to 189 ps at SS, flat | `make check-clocks-top` |
+| core_clk skew across the hierarchy | <= 100 ps | 57 ps at SS | `make check-clocks-top` |
+| core_clk skew within a lane | <= 80 ps | 14 ps at SS | `make check-clocks-top` |
+| rx_clk insertion from the lane pin | <= 250 ps | 231 to 233 ps at SS | `make check-clocks-top` |
+| rx_clk skew at the capture flops | <= 80 ps | 7 ps at SS | `make check-clocks-top` |
+| Gray buses, launch to first synchronizer flop | <= 700 ps | 153 ps (write) and 399 ps (read) at SS, all 16 buses flat | `make check-gray-top` |
+| Gray buses, bit spread | <= 120 ps | 19 ps at SS | `make check-gray-top` |
+| Idle standard-cell power | <= 12% of full load | top 3.8% (5.56 of 146.68 mW, TT, SRAMs left out); lane 4.7% (0.85 of 18.08 mW) | `make check-idle-power`, `make check-idle-power-lane` |
+| SLVT share | <= 32% of cells | 4.0% in all; top 11.9%, lane 3.0% | `make check-slvt` |
+| Static IR drop | lane 1%, top 2% | lane 0.59%; top 1.08% VDD, 1.46% VSS | [r04](runs/r04_lane_route.rst), [r06](runs/r06_top_grid.rst) |
+| Lane starting utilization | 58% | 57.2% | `make check-utilization` |
+| Top starting utilization | 52% | 9.4% (miss) | `make check-utilization` |
+| Scan shift through every chain | intact | lane 4 chains, 5,073 flops; top 35 chains, 42,501 flops | `make check-scan-lane check-scan-top` |
+| Mutants caught, lane / top | 85% and 70% | 93% and 100% / 90% and 95% | lane sign-off at `57cea43`, [r06](runs/r06_top_grid.rst) |
+| Coverage, lines and branches | 90% | lane 100% and 97.1%; top 97.8% and 96.0% | lane sign-off at `57cea43`, [r06](runs/r06_top_grid.rst) |
+
+The timing checks run at the slow, typical and fast corners, one corner a
+run; the table gives the slow corner, where every figure is largest.
 
 ## Status
 
@@ -53,26 +62,32 @@ Done:
 - Bit-accurate reference model (`model/`) and its generated cases
   (`tests/cases/`).
 - RTL of both levels (`rtl/`), with TAPS set to 13 from the measured cell
-  counts ([r01](runs/r01_taps.rst)).
+  counts ([r01](runs/r01_taps.rst)). RTL freeze is declared at commit
+  `935d283` (see the specification, section "RTL freeze").
 - Top testbench (12 runs) and lane testbench (8 runs); both pass under
   sign-off's bench, coverage and mutant checks. Four-state reset check.
 - Constraints by level and mode (`constraints/`); synthesis, floorplan, power
   grid, scan, placement, clock trees, routing, ECO and GDS of both levels;
-  views of the lane for the top.
-- Whole sign-off of the lane: SIGNOFF PASS. Whole sign-off of the top: run,
-  with the misses above.
+  views of the lane for the top, each corner written in a session of its own.
+- Whole sign-off of the lane and of the top: SIGNOFF PASS at both levels.
 - The project's own checks in `scripts/` (floorplan, utilization, SLVT, scan
-  shift, Gray buses, clock trees), each seen to fail on a bad input.
+  shift, Gray buses, clock trees, idle power, flat timing), wired into
+  `make signoff`.
 
 Open:
 
-- Top: static IR drop, the last setup and hold paths, slew after repeaters,
-  the flat insertion-delay and skew figures across the hierarchy, the 16 Gray
-  buses measured flat, and the top's starting utilization.
-- The lane-level idle-power check compares whole runs, and the lane bench's
-  idle run holds a spell of traffic, so it reads 35.2%; the lane bench needs
-  window figures.
-- RTL freeze has not been declared.
+- The top's starting utilization: 9.4% of its rows against 52%. The lane row
+  fixes the die width and routing sets the strip's height
+  ([r03](runs/r03_top_place.rst)).
+- The top's core_clk tree reaches the lane pins 360 to 386 ps after the block
+  pin at SS, above the plan's 320 ps share, because it is balanced to the
+  top's own gated registers. The whole insertion (591 ps) stays within 600 ps.
+- Mutants that survived the last draws need better tests: four at the top
+  (the lane's `enable_hold` and `rx_clear`, the sequencer's `count[1]` and one
+  CORDIC angle bit) and two in the lane (the rx_clk gate's enable stuck at 1,
+  and one carry of the tone mixer's adder tree).
+- The SRAM's power in the IR analysis is its Liberty power plus the 2.5 mW
+  that the specification assumes (8.7 mW in all), not 2.5 mW alone.
 
 ## Using the repository
 
@@ -86,7 +101,10 @@ read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make ci` | the test command: model checks; both levels' bench, coverage and mutant checks; the four-state reset check; the lane through global placement and stitch with both equivalence proofs and the early sign-off; the floorplan check; the top's early sign-off |
 | `make lane-gds lane-views` | the lane from RTL to GDS and its views for the top |
 | `make lane-signoff` | the whole sign-off of the lane |
-| `make top-place` | the top through placement on the lane's views |
+| `make top-gds` | the top from RTL to GDS on the lane's views |
+| `make top-signoff` | the whole sign-off of the top, after the lane's |
+| `make checks` | the project's own checks on the final layouts |
+| `make signoff` | every level to GDS, both whole sign-off runs, flat timing and the project's checks |
 | `make help` | the other targets |
 
 `.ci/run` installs what CI needs and calls `make ci`.
