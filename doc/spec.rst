@@ -452,7 +452,10 @@ edge of its clock after the reset pin rises, and takes its first transfer on
 the fifth. From then on a lane behaves exactly as a cleared lane with
 ``cfg_enable`` low. A lane takes ``cfg_deskew_load`` only once it has seen
 ``cfg_enable`` on an earlier edge, and ignores it while ``cfg_clear`` is high
-and in the cycle after it falls.
+and in the cycle after it falls. The load must come at least 16 cycles
+(``START_CYCLES``) after ``cfg_enable`` rises, as the sequencer's START state
+gives it, because the write side of the elastic buffer restarts only then. A
+load in the first few cycles of ``cfg_enable`` reads words of the last run.
 
 Datapath flops have no reset and are flushed by valid bits. The loop
 accumulators clear on reset and on every enable.

@@ -642,6 +642,8 @@ module pjc_lane_tb;
     cfg_deskew_load = 1'b0;
   endtask
 
+  // Hold cfg_enable for at least START_CYCLES before the start load, as the sequencer does. A load in the
+  // first few cycles of cfg_enable finds the write side not yet restarted and reads words of the last run.
   task automatic start_lane(int offset, int hold = START_CYCLES);
     cfg_enable = 1'b1;
     wait_cycles(hold);
