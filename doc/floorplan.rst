@@ -113,7 +113,12 @@ apart and centred on the lane's height. Slot 2j carries bit j westward
 (``nb_west_out[j]`` on the west edge, ``nb_east_in[j]`` on the east edge) and
 slot 2j+1 carries it eastward (``nb_east_out[j]`` on the east edge,
 ``nb_west_in[j]`` on the west edge). Because all lanes stand at the same
-height, every neighbor connection is a straight M6 wire of 12 um. The slots
+height, the pins of each neighbor connection face each other across the 12 um
+channel. The M6 straps of the SRAM grid cover 43 of the 96 slots, so in the
+r06 layout 290 of the 672 connections are straight M6 wires and the rest jog
+through M5 or M7 (60 of them also M4). Their hold slack is at least 71 ps at
+the fast corner and their setup slack at least 632 ps at the slow corner. The
+slots
 serve 48 bits a side, the width at 13 taps, so a smaller ``TAPS`` leaves the
 upper slot pairs empty and moves no pin.
 
@@ -577,9 +582,14 @@ the script checks that each supply is in one piece and that every supply pin
 has a net.
 
 The static drop is analyzed with the supply fed from an assumed bump array of
-50 um pitch for each rail on M9. Each bump is a 16 um pad, so the analysis
-takes five feed points 4 um apart along the M9 strap under it
-(``[power] sources`` in ``signoff/pjc_top.toml``). The analysis draws the whole
+50 um pitch for each rail on M9. VDD bumps stand at x = 13.33 + 50k um and
+VSS bumps at x = 32.08 + 50k um, both in rows at y = 27, 77 and 127 um. Each
+bump is a 16 um pad, so the analysis takes five feed points 4 um apart along
+the M9 strap under it (``[power] sources`` in ``signoff/pjc_top.toml``). The
+figure depends on this map. If the same 30 sites were shared by the two rails
+as a checkerboard, an analysis of the r06 layout outside sign-off read 2.18% on
+VDD and 1.87% on VSS, over the top's 2%, and 1.69% and 1.70% with the SRAMs at
+2.5 mW. Chip integration must give the top at least the bumps of this map. The analysis draws the whole
 current of a lane, and of an SRAM, at a single point of its supply pins. For an
 SRAM that is 8.7 mW, its Liberty power at the workload plus the 2.5 mW that the
 specification assumes, so the grid over each SRAM reaches down from M8 through

@@ -79,12 +79,23 @@ $(FLAT_DIR)/pjc_lane.spef: $(LANE_DIR)/6_final.def scripts/parasitics.tcl
 	  scripts/parasitics.tcl > $(FLAT_DIR)/pjc_lane.log 2>&1 || { tail -n 20 $(FLAT_DIR)/pjc_lane.log; exit 1; }
 $(FLAT_DIR)/pjc_lane.v: $(FLAT_DIR)/pjc_lane.spef ;
 
-top-flat-timing: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(FLAT_DIR)/pjc_lane.spef scripts/flat_timing.tcl $(TOP_SDC)
+# Extract the top the same way, because the router's own extraction read hold on the lanes' outputs 16 ps
+# better than sign-off's
+$(FLAT_DIR)/pjc_top.spef: $(TOP_DIR)/6_final.def scripts/parasitics.tcl $(LANE_DIR)/views/pjc_lane.lef
+	@mkdir -p $(FLAT_DIR)
+	@echo "== top netlist and parasitics for flat timing, log in $(FLAT_DIR)/pjc_top.log"
+	@DEF=$< NETLIST=$(FLAT_DIR)/pjc_top.v SPEF=$@ \
+	  BLOCK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(LANE_DIR)/views/pjc_lane.lef" \
+	  $(OPENROAD) -threads $(FLAT_THREADS) -no_splash -exit scripts/parasitics.tcl > $(FLAT_DIR)/pjc_top.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/pjc_top.log; exit 1; }
+$(FLAT_DIR)/pjc_top.v: $(FLAT_DIR)/pjc_top.spef ;
+
+top-flat-timing: $(FLAT_DIR)/pjc_top.spef $(FLAT_DIR)/pjc_lane.spef scripts/flat_timing.tcl $(TOP_SDC)
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in func scan_shift; do \
 	  for corner in slow fast; do \
-	    TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef LANE_NETLIST=$(FLAT_DIR)/pjc_lane.v \
+	    TOP_NETLIST=$(FLAT_DIR)/pjc_top.v TOP_SPEF=$(FLAT_DIR)/pjc_top.spef LANE_NETLIST=$(FLAT_DIR)/pjc_lane.v \
 	    LANE_SPEF=$(FLAT_DIR)/pjc_lane.spef MODE=$$mode CORNER=$$corner SDC=constraints/pjc_top/$$mode.sdc \
 	    LANE_SDC=constraints/pjc_lane/func.sdc REPORT=$(FLAT_DIR)/$$mode.$$corner.txt \
 	    $(STA) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \

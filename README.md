@@ -11,10 +11,10 @@ eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 ![Routed top level](runs/img/pjc_top_final.png)
 
 **The design is not signed off.** Both levels pass their whole sign-off runs
-(SIGNOFF PASS), but two of the specification's targets that the sign-off
-command does not measure are missed: the top's starting utilization, and the
-top's share of the core_clk insertion budget at the lane pins. Those items
-stand in `signoff/pending` with their figures.
+(SIGNOFF PASS), but three targets that the sign-off command does not measure
+are missed: the top's starting utilization, the top's share of the core_clk
+insertion budget at the lane pins, and hold in the flat timing across the
+hierarchy. Those items stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ power, so those are estimates.
 | Lane hold, FF, both modes | >= 0 | +10.0 ps | [r04](runs/r04_lane_route.rst) |
 | Top setup, SS, both modes | >= 0 | +32.0 ps | [r06](runs/r06_top_grid.rst) |
 | Top hold, FF, both modes | >= 0 | +4.4 ps | [r06](runs/r06_top_grid.rst) |
-| Flat timing across the hierarchy | >= 0 | setup +30.9 ps at SS, hold +10.1 ps at FF (func); scan_shift +6.08 ns and +20.3 ps | `make top-flat-timing` |
+| Flat timing across the hierarchy | >= 0 | setup +35.5 ps at SS; hold -5.3 ps at FF in func (miss), +24.2 ps at SS | `make top-flat-timing` |
 | core_clk insertion, block pin to any flop | <= 600 ps | 591 ps at SS, flat | `make check-clocks-top` |
 | core_clk at the lane pins | 320 ps (plan's share) | 360 to 386 ps at SS (miss) | `make check-clocks-top` |
 | core_clk insertion inside a lane | 240 ps (plan's share) | 186 to 189 ps at SS, flat | `make check-clocks-top` |
@@ -86,6 +86,13 @@ Open:
   Traced at every port in every bench run, none changes an output, and two are
   proved equivalent, so no test was added; [tb/README.rst](tb/README.rst)
   gives each one's reason. Two of them change only the idle power.
+- Timed flat with the lanes' netlists on the same extraction as the clock
+  checks, the lanes' partial-sum outputs miss hold into the estimator by up to
+  5.3 ps at FF, where sign-off, with the lanes' timing views, passes them at
+  +4.4 ps. The router's own extraction had read them 16 ps better.
+- The top's drop passes with each rail fed from its own bump array of 50 um
+  pitch (floorplan page, "Power grid"). With the two rails sharing one array
+  as a checkerboard it would read 2.18%, over the top's 2%.
 - The SRAM's power in the IR analysis is its Liberty power plus the 2.5 mW
   that the specification assumes (8.7 mW in all), not 2.5 mW alone.
 
