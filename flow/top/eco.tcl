@@ -9,10 +9,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Margins on extracted wires
 # Sign-off's own extraction read setup up to 22 ps and hold up to 16 ps worse than the router's on the same
-# layout, the hold on the lanes' outputs into the estimator, so the routed top is held to these margins. A hold
-# margin pads every end under it, so it stays small
+# layout, and flat timing with the lanes' netlists read the lanes' outputs into the estimator 26 ps worse, so
+# the routed top is held to these margins
 set setup_margin 30
-set hold_margin 20
+set hold_margin 35
 
 # Lift and restore the case analysis of the test controls
 # Both modes hold scan_en and scan_mode constant, so the timer drops the slew on their buffer trees, which
