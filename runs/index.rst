@@ -108,3 +108,13 @@ of each run that decided something is linked in the first column.
      -
      - 0
      - 2,519
+   * - :doc:`r06_top_grid`
+     - top
+     - ``e4da6fa``
+     - ECO to GDS and sign-off, hold margin 35 ps
+     - +30.7 (sign-off +31.7)
+     - 0
+     - +11.7 (sign-off +11.3)
+     -
+     - 0
+     - 2,551

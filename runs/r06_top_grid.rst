@@ -150,14 +150,64 @@ Excerpt of the run's report::
 
 The run wrote the top's rows of ``runs/signoff.csv`` (``--record``).
 
+Hold margin of 35 ps
+--------------------
+
+A review of the grid and clock changes timed the r06 layout flat, with the
+lanes' netlists under their instances and the top extracted as the clock
+checks extract it. The lanes' ``ps_i`` and ``ps_q`` outputs into the
+estimator's partial-sum registers then missed hold by up to 5.3 ps at FF
+(tns -15.5 ps), 26 ps worse than the router read them, although sign-off
+with the lanes' views passed them at +4.4 ps. ``make top-flat-timing`` now
+extracts the top itself, and the ECO stage's hold margin went from 20 to
+35 ps (commit ``e4da6fa``). Only the ECO and later stages were run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Margin 20 ps (``594dffb``)
+     - Margin 35 ps (``e4da6fa``)
+   * - Sign-off setup, SS
+     - +32.0 ps
+     - +31.7 ps
+   * - Sign-off hold, FF
+     - +4.4 ps
+     - +11.3 ps
+   * - Flat hold, FF, func
+     - -5.3 ps
+     - +10.1 ps
+   * - Flat setup, SS, func
+     - +35.5 ps
+     - +35.5 ps
+   * - Cells (fill and taps included)
+     - 20,863
+     - 21,260
+
+The flat clock, Gray-bus, scan-shift and idle-power figures did not change.
+The whole sign-off ran again on this layout and wrote the top's rows of
+``runs/signoff.csv`` again.
+
+A clean clone of commit ``ed5cc91`` rebuilt both levels from RTL to GDS in
+14 minutes with DEF files identical to those of the ``594dffb`` run. Brought
+to ``11031a6``, whose changes touch no layout input, its ``make signoff`` gave
+SIGNOFF PASS at both levels, the same flat and check figures, and the two
+misses of ``signoff/pending`` (59 minutes in all). That clone's flat timing
+still read the router's extraction of the top.
+
 Left open
 ---------
 
-* Four mutants survived (numbers 2, 9, 20 and 96 of the run's draw: the
-  lane's ``enable_hold`` and ``rx_clear``, the sequencer's ``count[1]`` and
-  one CORDIC angle bit). They pass the bars but still need better tests.
+* Four mutants survived (numbers 2, 9, 20 and 96 of the run's draw). None
+  changes a port in any bench run, and two are proved equivalent; the
+  testbench page gives each one's reason.
 * The top's starting utilization stays at 9.4% against 52%
-  (``top_utilization`` in ``signoff/pending``).
+  (``top_utilization`` in ``signoff/pending``), and the lane pins see
+  core_clk 360 to 386 ps after the block pin at SS against the plan's 320 ps
+  (``clock_top_share``).
+* The drop figure rests on each rail having its own 50 um bump array. Shared
+  by both rails as a checkerboard, the same sites read 2.18% on VDD in an
+  analysis outside sign-off.
 * The SRAMs are black boxes with a typical-only timing view, so their paths,
   power and drop are estimates.
 

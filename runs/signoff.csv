@@ -22,16 +22,16 @@ pjc_top,bench_idle_start_ns,121.3
 pjc_top,bench_samples_per_cycle,64
 pjc_top,bench_sustained_end_ns,976.6
 pjc_top,bench_sustained_start_ns,446.7
-pjc_top,cell_area_um2,2518.68
+pjc_top,cell_area_um2,2551.12
 pjc_top,core_area_um2,71677
 pjc_top,die_area_um2,73028.5
 pjc_top,excepted_endpoints,80
 pjc_top,exceptions,16
-pjc_top,hold_slack_ns,0.004352
+pjc_top,hold_slack_ns,0.011321
 pjc_top,max_delays_ns,13.2667
 pjc_top,period_ns,0.8889
-pjc_top,power_mw,223.421
-pjc_top,setup_slack_ns,0.032005
+pjc_top,power_mw,223.096
+pjc_top,setup_slack_ns,0.031743
 pjc_top,synth_cells,11737
 pjc_top,timed_endpoints,14115
-pjc_top,wire_length_um,277754
+pjc_top,wire_length_um,278255

@@ -11,15 +11,15 @@ eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 ![Routed top level](runs/img/pjc_top_final.png)
 
 **The design is not signed off.** Both levels pass their whole sign-off runs
-(SIGNOFF PASS), but three targets that the sign-off command does not measure
-are missed: the top's starting utilization, the top's share of the core_clk
-insertion budget at the lane pins, and hold in the flat timing across the
-hierarchy. Those items stand in `signoff/pending` with their figures.
+(SIGNOFF PASS), but two targets that the sign-off command does not measure are
+missed: the top's starting utilization, and the top's share of the core_clk
+insertion budget at the lane pins. Those items stand in `signoff/pending` with
+their figures.
 
 ## Targets and results
 
 Figures come from the runs named in the last column. The top's figures are
-from the layout of commit `594dffb` ([r06](runs/r06_top_grid.rst)), the
+from the layout of commit `e4da6fa` ([r06](runs/r06_top_grid.rst)), the
 lane's from that of commit `b2ea55e` ([r04](runs/r04_lane_route.rst)). The
 `make check-*` figures were measured on those layouts. Every figure that
 involves the SRAMs rests on their typical-only timing view and their assumed
@@ -31,8 +31,8 @@ power, so those are estimates.
 | Lane setup, SS, both modes | >= 0 | +35.5 ps | [r04](runs/r04_lane_route.rst) |
 | Lane hold, FF, both modes | >= 0 | +10.0 ps | [r04](runs/r04_lane_route.rst) |
 | Top setup, SS, both modes | >= 0 | +32.0 ps | [r06](runs/r06_top_grid.rst) |
-| Top hold, FF, both modes | >= 0 | +4.4 ps | [r06](runs/r06_top_grid.rst) |
-| Flat timing across the hierarchy | >= 0 | setup +35.5 ps at SS; hold -5.3 ps at FF in func (miss), +24.2 ps at SS | `make top-flat-timing` |
+| Top hold, FF, both modes | >= 0 | +11.3 ps | [r06](runs/r06_top_grid.rst) |
+| Flat timing across the hierarchy | >= 0 | setup +35.5 ps at SS, hold +10.1 ps at FF (func); scan_shift +6.07 ns and +20.3 ps | `make top-flat-timing` |
 | core_clk insertion, block pin to any flop | <= 600 ps | 591 ps at SS, flat | `make check-clocks-top` |
 | core_clk at the lane pins | 320 ps (plan's share) | 360 to 386 ps at SS (miss) | `make check-clocks-top` |
 | core_clk insertion inside a lane | 240 ps (plan's share) | 186 to 189 ps at SS, flat | `make check-clocks-top` |
@@ -42,7 +42,7 @@ power, so those are estimates.
 | rx_clk skew at the capture flops | <= 80 ps | 7 ps at SS | `make check-clocks-top` |
 | Gray buses, launch to first synchronizer flop | <= 700 ps | 153 ps (write) and 399 ps (read) at SS, all 16 buses flat | `make check-gray-top` |
 | Gray buses, bit spread | <= 120 ps | 19 ps at SS | `make check-gray-top` |
-| Idle standard-cell power | <= 12% of full load | top 3.8% (5.56 of 146.68 mW, TT, SRAMs left out); lane 4.7% (0.85 of 18.08 mW) | `make check-idle-power`, `make check-idle-power-lane` |
+| Idle standard-cell power | <= 12% of full load | top 3.8% (5.56 of 146.78 mW, TT, SRAMs left out); lane 4.7% (0.85 of 18.08 mW) | `make check-idle-power`, `make check-idle-power-lane` |
 | SLVT share | <= 32% of cells | 4.0% in all; top 11.9%, lane 3.0% | `make check-slvt` |
 | Static IR drop | lane 1%, top 2% | lane 0.59%; top 1.08% VDD, 1.46% VSS | [r04](runs/r04_lane_route.rst), [r06](runs/r06_top_grid.rst) |
 | Lane starting utilization | 58% | 57.2% | `make check-utilization` |
@@ -86,10 +86,6 @@ Open:
   Traced at every port in every bench run, none changes an output, and two are
   proved equivalent, so no test was added; [tb/README.rst](tb/README.rst)
   gives each one's reason. Two of them change only the idle power.
-- Timed flat with the lanes' netlists on the same extraction as the clock
-  checks, the lanes' partial-sum outputs miss hold into the estimator by up to
-  5.3 ps at FF, where sign-off, with the lanes' timing views, passes them at
-  +4.4 ps. The router's own extraction had read them 16 ps better.
 - The top's drop passes with each rail fed from its own bump array of 50 um
   pitch (floorplan page, "Power grid"). With the two rails sharing one array
   as a checkerboard it would read 2.18%, over the top's 2%.
