@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below was worked through as a concrete
-case. The table gives the failing case, its severity, the fix now in
+requirements and the plan. The late changes to the top's power grid and clock
+budget were reviewed in the same way, and gave findings R3-1 to R3-5. Each
+finding below was worked through as a concrete case. The table gives the failing case, its severity, the fix now in
 :doc:`spec`, and the test or run that covers it. Bench runs are named by their
 plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
 
@@ -120,3 +121,42 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        is also synchronous.
      - ``pjc_tb +test=axi_reset`` and ``+test=core_reset``; crossings check
        of the reset scheme.
+   * - R3-1
+     - high
+     - The top's drop passes only with each rail fed from its own 50 um bump
+       array. With the same sites shared by both rails as a checkerboard the
+       r06 layout reads 2.18% on VDD, over the top's 2%.
+     - The bump map is stated on the floorplan page, and chip integration must
+       give the top at least those bumps. The grid is not changed.
+     - Sign-off ``ir`` with the stated feed points (r06).
+   * - R3-2
+     - high
+     - Timed flat on the layout's own extraction, the lanes' ``ps_i`` and
+       ``ps_q`` outputs miss hold into the estimator by 5.3 ps at FF, while
+       the router's extraction read them 26 ps better.
+     - Flat timing extracts the top itself, and the ECO's hold margin went
+       from 20 to 35 ps.
+     - ``make top-flat-timing`` (hold +10.1 ps at FF); sign-off ``slack``.
+   * - R3-3
+     - medium
+     - The core_clk tree reaches the lane pins 360 to 386 ps after the block
+       pin at SS, past the top's 320 ps share, and the deepest flop is at
+       591 ps, leaving 9 of the 40 ps margin.
+     - None yet: the tree is balanced to the estimator's gated registers. The
+       miss stands in ``signoff/pending`` (``clock_top_share``).
+     - ``make check-clocks-top``.
+   * - R3-4
+     - low
+     - The SRAM grid's M6 straps cover 43 of the 96 neighbor slots, so 382 of
+       the 672 neighbor wires jog through M5 or M7 instead of running straight
+       on M6.
+     - The floorplan page says so. Their slack is at least 71 ps of hold and
+       632 ps of setup, so the straps stay.
+     - Sign-off ``slack``; ``make top-flat-timing``.
+   * - R3-5
+     - low
+     - Neighbor lanes' clock pins differ by up to 23 ps at FF, which the
+       lanes' minimum neighbor budgets of 20 ps do not cover.
+     - None needed: the neighbor paths keep at least 71 ps of hold, timed
+       flat.
+     - ``make top-flat-timing``.
