@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 42000                    # twice the lane's own planned 21,000 cells
 
 [limits]
-ir_drop_pct = 1.0                # the lane's share of the 3% static drop; the top keeps 2%
+ir_drop_pct = 0.7                # the lane's share of the 3% static drop per rail; the top keeps 2.3%
 
 [routing]
 top_layer = "M6"
@@ -29,3 +29,9 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.027]
+
+# Outline: the lane's cells, scan flops counted, at 58% starting utilization,
+# with its height rounded up to whole rows and M4 tracks (2.16 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6050

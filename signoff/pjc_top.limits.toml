@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 32000                    # twice the top level's own planned 16,000 cells
 
 [limits]
-ir_drop_pct = 2.0                # the top's share of the 3% static drop; each lane keeps 1%
+ir_drop_pct = 2.3                # the top's share of the 3% static drop per rail; each lane keeps 0.7%
 
 [routing]
 top_layer = "M7"
@@ -73,3 +73,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 64
+
+# Outline: the lane row with its 12 um channels and margins, and the top's own
+# cells at 52% starting utilization (67,145 um2 with the frozen netlist),
+# rounded up by 0.5% for spare cells and row snapping
+[[goal]]
+figure = "die_area_um2"
+max = 67500
