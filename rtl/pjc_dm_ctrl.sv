@@ -19,7 +19,7 @@ module pjc_dm_ctrl (
   output logic        dm_valid
 );
 
-  localparam logic [6:0] BASE_DELAY = 7'd20;
+  localparam logic [6:0] BASE_DELAY = 7'd22;
 
   logic [2:0] lp_limited;
   logic [6:0] group_delay;
@@ -32,8 +32,8 @@ module pjc_dm_ctrl (
   logic released;
 
   // Derive the delay from the settings at the latch
-  // G = 2 * (2**LP_SHIFT - 1) and L_EST - L_DATA = 20 cycles. With LP_SHIFT 0 to 5 and DM_TRIM -16 to 15 the
-  // sum lies in 4 to 97, inside the 2 to 127 that the SRAM ports allow, so it needs no limit.
+  // G = 2 * (2**LP_SHIFT - 1) and L_EST - L_DATA = 22 cycles. With LP_SHIFT 0 to 5 and DM_TRIM -16 to 15 the
+  // sum lies in 6 to 99, inside the 2 to 127 that the SRAM ports allow, so it needs no limit.
   assign lp_limited = (lp_setting > 3'd5) ? 3'd5 : lp_setting;
   assign group_delay = (7'd2 << lp_limited) - 7'd2;
   assign delay_sum = BASE_DELAY + group_delay + {{2{trim_setting[4]}}, trim_setting};

@@ -13,8 +13,8 @@ module pjc_estimator (
   output logic [11:0]  est
 );
 
-  logic [18:5] run_at;
-  logic [20:5] release_at;
+  logic [20:5] run_at;
+  logic [22:5] release_at;
   logic signed [22:0] sum_i;
   logic signed [22:0] sum_q;
   logic signed [23:0] y1_i;
@@ -30,8 +30,8 @@ module pjc_estimator (
       run_at <= '0;
       release_at <= '0;
     end else begin
-      run_at <= {run_at[17:5], est_run};
-      release_at <= {release_at[19:5], est_release};
+      run_at <= {run_at[19:5], est_run};
+      release_at <= {release_at[21:5], est_release};
     end
   end
 
@@ -48,7 +48,7 @@ module pjc_estimator (
   pjc_est_lowpass u_lowpass1_i (
     .clk      (clk),
     .rst      (rst),
-    .run      (run_at[7]),
+    .run      (run_at[9]),
     .lp_shift (lp_shift),
     .x        (24'(sum_i)),
     .y        (y1_i)
@@ -57,7 +57,7 @@ module pjc_estimator (
   pjc_est_lowpass u_lowpass1_q (
     .clk      (clk),
     .rst      (rst),
-    .run      (run_at[7]),
+    .run      (run_at[9]),
     .lp_shift (lp_shift),
     .x        (24'(sum_q)),
     .y        (y1_q)
@@ -66,7 +66,7 @@ module pjc_estimator (
   pjc_est_lowpass u_lowpass2_i (
     .clk      (clk),
     .rst      (rst),
-    .run      (run_at[8]),
+    .run      (run_at[10]),
     .lp_shift (lp_shift),
     .x        (y1_i),
     .y        (y2_i)
@@ -75,7 +75,7 @@ module pjc_estimator (
   pjc_est_lowpass u_lowpass2_q (
     .clk      (clk),
     .rst      (rst),
-    .run      (run_at[8]),
+    .run      (run_at[10]),
     .lp_shift (lp_shift),
     .x        (y1_q),
     .y        (y2_q)
@@ -93,7 +93,7 @@ module pjc_estimator (
   pjc_est_track u_track (
     .clk   (clk),
     .rst   (rst),
-    .run   (run_at[18]),
+    .run   (run_at[20]),
     .phi   (phi),
     .kp    (kp),
     .ki    (ki),
@@ -104,7 +104,7 @@ module pjc_estimator (
   pjc_est_scale u_scale (
     .clk         (clk),
     .rst         (rst),
-    .release_est (release_at[20]),
+    .release_est (release_at[22]),
     .error       (error),
     .est         (est)
   );

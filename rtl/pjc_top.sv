@@ -133,7 +133,8 @@ module pjc_top (
   logic [7:0][19:0] ps_q;
   logic est_reset;
   logic [11:0] est_value;
-  logic [11:0] est_out;
+  logic [11:0] est_out_west;
+  logic [11:0] est_out_east;
   logic [7:0][11:0] est_lane;
 
   logic [7:0][63:0] lane_word;
@@ -343,11 +344,14 @@ module pjc_top (
     .est         (est_value)
   );
 
-  // Register the estimate, then repeat it beside each lane
+  // Register the estimate once for each half of the row, then repeat it beside each lane
+  // The two half registers always hold the same value. Both must stay, because each drives its own half of the row.
   always_ff @(posedge core_clock) begin
-    est_out <= est_value;
-    for (int k = 0; k < 8; k++) begin
-      est_lane[k] <= est_out;
+    est_out_west <= est_value;
+    est_out_east <= est_value;
+    for (int k = 0; k < 4; k++) begin
+      est_lane[k] <= est_out_west;
+      est_lane[k+4] <= est_out_east;
     end
   end
 
