@@ -3,9 +3,9 @@
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-function-lane ci-function-top ci-reset-x ci-floorplan ci-early-top
+.PHONY: ci ci-model ci-function-lane ci-function-top ci-gates ci-reset-x ci-floorplan ci-early-top
 
-ci: ci-model ci-function-lane ci-function-top ci-reset-x ci-lane ci-floorplan ci-early-top
+ci: ci-model ci-function-lane ci-function-top ci-gates ci-reset-x ci-lane ci-floorplan ci-early-top
 	@echo "== CI passed"
 
 # Check the reference model and regenerate its cases
@@ -25,6 +25,14 @@ ci-function-top:
 	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --only lock,design,bench,coverage --out $(CI_DIR)/pjc_top 2>&1 | tail -n 30
 	@echo "== top mutants"
 	$(SIGNOFF) run -j 12 signoff/pjc_top.toml --only mutants --out $(CI_DIR)/pjc_top.mutants 2>&1 | tail -n 30
+
+# Check that the root clock gates close while the block is disabled
+# The sign-off's bench may not look inside the design, so the gate checkers run only in the project's bench
+# scripts, on the idle runs of both levels
+ci-gates:
+	@echo "== root clock gates while disabled"
+	BENCH_BUILD=$(CI_DIR)/bench_top bash tests/run_bench.sh idle
+	LANE_BENCH_BUILD=$(CI_DIR)/bench_lane bash tests/run_lane_bench.sh
 
 # Check that no control output of the top is unknown after reset, in four states
 ci-reset-x:

@@ -424,6 +424,7 @@ module pjc_lane_tb;
   int ps_checked = 0;
 
   bit idle_on = 1'b0;
+  bit gates_quiet = 1'b0;
   bit idle_first = 1'b0;
   logic [63:0] idle_wdata;
   logic [39:0] idle_ps;
@@ -1057,8 +1058,10 @@ module pjc_lane_tb;
     wait_cycles(12);
     idle_first = 1'b1;
     idle_on = 1'b1;
+    gates_quiet = 1'b1;
     wait_cycles(300);
     idle_on = 1'b0;
+    gates_quiet = 1'b0;
 
     // Again after a period of traffic, a disable and a clear
     idle_random = 1'b1;
@@ -1072,15 +1075,20 @@ module pjc_lane_tb;
     wait_cycles(12);
     idle_first = 1'b1;
     idle_on = 1'b1;
+    gates_quiet = 1'b1;
     start_ns = $realtime;
     wait_cycles(300);
     idle_on = 1'b0;
+    gates_quiet = 1'b0;
     require(idle_checked >= 590, $sformatf("only %0d idle cycles checked", idle_checked));
     require(eq_checked == 200, $sformatf("%0d of 200 words between the idle spells", eq_checked));
 
     // The power figure takes the second spell, the lane disabled after traffic
     $display("FIGURE idle_start_ns %0.1f", start_ns);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    // Give the end of the spell a cycle to be judged before the verdict
+    wait_cycles(1);
     finish_run($sformatf("%0d idle cycles", idle_checked));
   endtask
 

@@ -35,7 +35,7 @@ module pjc_tb;
   localparam int STATE_RUN = 6;
 
   // Fixed latencies and reset lengths
-  localparam int L_EST = 27;
+  localparam int L_EST = 29;
   localparam int L_DATA = 7;
   localparam int MAX_OFFSET = 18;
   localparam int CORE_RESET_CYCLES = 16;
@@ -46,6 +46,10 @@ module pjc_tb;
   localparam int FALL_CYCLES = 8;
   localparam int AXI_FALL_CYCLES = 14;
   localparam int CORRECT_CYCLES = 12;
+
+  // Allow the lanes' receive gates to close after STATUS shows OFF, and hold each idle spell
+  localparam int GATE_CLOSE_CYCLES = 8;
+  localparam int IDLE_SPELL_CYCLES = 300;
 
   // An enable is written this many frames before the marker that deskew must acquire on,
   // which covers the 32 cycles of CLEAR and START with a margin of about 20.
@@ -61,6 +65,9 @@ module pjc_tb;
   int     core_period_ps = 0;
   real    watchdog_ns = 0.0;
   int     errors = 0;
+
+  // Spells in which every root clock gate must stay closed
+  bit     gates_quiet = 0;
 
   // Case
   logic [523:0] stim [MAX_FRAMES];
@@ -903,16 +910,30 @@ module pjc_tb;
     repeat (ENABLE_LEAD) @(posedge core_clk);
     stream = 1;
     start_ns = $realtime;
+    gates_quiet = 1;
     finish = MARK_PERIOD + settle + expected_frames + 128;
     progress($sformatf("streams started, idle until frame %0d", finish));
     wait_leading(finish / 2);
     expect_state(STATE_OFF, "idle");
     wait_leading(finish);
+    gates_quiet = 0;
     reg_expect(REG_STATUS, 32'h0, "STATUS while idle");
     reg_expect(REG_ERRORS, 32'h0, "ERRORS while idle");
     if (u_scoreboard.rises != 0) fail("eq_valid rose while the canceller is disabled");
     $display("FIGURE idle_start_ns %0.1f", start_ns);
     $display("FIGURE idle_end_ns %0.1f", $realtime);
+
+    // Open the gates with an enable, then disable before lock and idle again
+    progress("enable, then disable before lock");
+    reg_write(REG_CTRL, ctrl_value);
+    repeat (ENABLE_LEAD) @(posedge core_clk);
+    disable_canceller("second idle spell");
+    repeat (GATE_CLOSE_CYCLES) @(posedge core_clk);
+    gates_quiet = 1;
+    repeat (IDLE_SPELL_CYCLES) @(posedge core_clk);
+    gates_quiet = 0;
+    expect_state(STATE_OFF, "second idle spell");
+    if (u_scoreboard.rises != 0) fail("eq_valid rose in the enable before lock");
   endtask
 
   task automatic run_core_reset();

@@ -29,6 +29,16 @@ timescale=${listing[1]}
 read -r -a sources <<< "${listing[2]}"
 runs=("${listing[@]:3}")
 
+# Add the root clock gate checker, which reaches inside the design and so stays out of design.json
+checker=(tb/pjc_tb_gate_watch.sv tb/pjc_tb_gates.sv)
+for file in "${checker[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "missing $file"
+    exit 2
+  fi
+done
+sources+=("${checker[@]}")
+
 # Pick runs by name, for example: tests/run_bench.sh regs deskew
 if [ $# -gt 0 ]; then
   picked=()

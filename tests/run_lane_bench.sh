@@ -71,6 +71,9 @@ if [ "${#sources[@]}" -eq 0 ]; then
   finish
 fi
 sources+=("$cell_model")
+
+# Add the root clock gate checker, which reaches inside the lane and so stays out of its design file
+sources+=(tb/pjc_tb_gate_watch.sv tb/pjc_lane_tb_gates.sv)
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "FAIL build: missing $file"
