@@ -49,6 +49,9 @@ include tools/flow.mk tools/sim.mk
 # Top level, once its flow exists
 -include tools/top.mk flow/top.mk flow/checks.mk tools/checks.mk flow/ci.mk
 
+# Hand-off views for chip integration
+-include flow/handoff.mk tools/handoff.mk
+
 # Whole sign-off
 # Every level is built from its RTL to GDS, the lane's views are written, both levels run the whole sign-off
 # command, and the flat timing and the project's own checks follow. Every step runs even when one before it
