@@ -16,6 +16,16 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 }
 read_def $::env(DEF)
 
+# Leave out the power grid when HIDE_GRID is set, so that the cells and blocks show
+if {[info exists ::env(HIDE_GRID)] && $::env(HIDE_GRID)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
+
 # Draw at IMAGE_RESOLUTION um a pixel, 0.05 unless given
 set resolution 0.05
 if {[info exists ::env(IMAGE_RESOLUTION)]} {

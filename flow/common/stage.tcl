@@ -94,13 +94,15 @@ proc check_constrained {log} {
     set unread {}
     foreach line [split [string trim $text] \n] {
       if {[regexp {^Warning: (.*)$} $line -> heading]} {
-        if {![string match "*unconstrained endpoint*" $heading]} {
+        if {![string match "*unconstrained endpoint*" $heading] && ![string match "*unclocked register*" $heading]} {
           lappend failures "$heading in mode $mode"
         }
         continue
       }
       set name [string trim $line]
       if {$name eq ""} continue
+      # Spare flops have their clock tied low by their group's tie cell
+      if {[string match "*unclocked register*" $heading] && [regexp {^spare_\d+_dff[^/]*/CLK$} $name]} continue
       if {![string match "*unconstrained endpoint*" $heading]} {
         lappend failures "$name in mode $mode"
         continue

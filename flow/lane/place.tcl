@@ -3,6 +3,7 @@
 source flow/common/asap7.tcl
 source flow/common/stage.tcl
 source flow/lane/settings.tcl
+source flow/common/spares.tcl
 
 read_kit
 open_stage 3_2_stitch $func_sdc
@@ -14,6 +15,22 @@ foreach port [bare_ports [concat $clock_ports $constant_ports]] {
   set_dont_touch [get_cells [[buffer_port $port $port_buffer] getName]]
 }
 global_connect
+
+# Spread the spare groups over the core
+# Two columns of 13 groups, each group in the middle of its cell of the grid
+set core [[ord::get_db_block] getCoreArea]
+set units [[ord::get_db_tech] getDbUnitsPerMicron]
+set spare_columns 2
+set spare_rows 13
+set spare_locations {}
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {([$core xMin] + ([$core dx] * (2 * $column + 1)) / (2 * $spare_columns)) / double($units)}]
+    set y [expr {([$core yMin] + ([$core dy] * (2 * $row + 1)) / (2 * $spare_rows)) / double($units)}]
+    lappend spare_locations [list $x $y]
+  }
+}
+place_spare_groups $spare_locations
 
 # Buffer long and heavy nets, the scan enable among them, then legalize
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ set stage place
 set stage_input floorplan
 source flow/top/load.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -71,10 +72,9 @@ foreach {lane pins} {u_lane7 nb_east_in* u_lane0 nb_west_in*} {
     lappend high_nets [get_nets -of_objects $pin]
   }
 }
-foreach pin [get_pins -of_objects [get_cells {west_wrap*}]] {
-  if {![get_property $pin is_clock]} {
-    lappend high_nets [get_nets -of_objects $pin]
-  }
+# Only the data nets of the wrap flops, since their scan enables share the scan_en tree
+foreach pin [get_pins -of_objects [get_cells {west_wrap*}] -filter "name == D || name == QN"] {
+  lappend high_nets [get_nets -of_objects $pin]
 }
 foreach pin [get_pins {u_lane*/scan_in[*]}] {
   lappend high_nets [get_nets -of_objects $pin]
@@ -89,6 +89,24 @@ puts "place: [llength $high_nets] wrap and lane chain input nets kept to M6 and 
 set place_density 0.55
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
+
+# Spread the spare groups over the strip and the channels
+# Nine groups stand along the strip, about 45 um apart and clear of the units' boxes, and one in the lower
+# part of each channel, halfway between the margin and the SRAM
+set spare_locations {}
+set strip_y [expr {double([$core yMax] + $strip_bottom) / 2 / $units}]
+foreach x {60 105 150 195 265 310 355 400 445} {
+  lappend spare_locations [list [expr {double([$core xMin]) / $units + $x}] $strip_y]
+}
+set west [$core xMin]
+for {set k 0} {$k < 8} {incr k} {
+  set lane_box [[$block findInst u_lane$k] getBBox]
+  set x [expr {double($west + [$lane_box xMin]) / 2 / $units}]
+  set y [expr {double([$lane_box yMin]) / $units + 24.0}]
+  lappend spare_locations [list $x $y]
+  set west [$lane_box xMax]
+}
+place_spare_groups $spare_locations
 
 # Stitch the top's chains by location
 # scan_in[32] and [33] take the core tree's flops, west half and east half, and scan_in[34] the axi_clk tree's
