@@ -98,7 +98,7 @@ TIMING_CORNERS ?= slow typ fast
 define timing_corners
 	@status=0; for corner in $(TIMING_CORNERS); do \
 	  $(1) CORNER=$$corner $(STA) -no_splash -exit $(2) > $(3).$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|$(4)|Error)' $(3).$$corner.log; \
+	  grep -E '^(PASS|FAIL|split|$(4)|Error)' $(3).$$corner.log; \
 	  tail -n 1 $(3).$$corner.log | grep -q "^$(4) $$corner: [0-9]* passed, 0 failed$$" || status=1; \
 	done; exit $$status
 endef

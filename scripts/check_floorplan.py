@@ -106,20 +106,55 @@ def synthesized_area(netlist, top, library, excludes):
     return area, count
 
 
+def logic_rows_area(design):
+    # Return the area of the rows, less what placement blockages cover, in um2
+    # A blockage must cover a row's whole height or none of it, since the global placer's treatment of a part is
+    # not defined
+    blockages = [b["box"] for b in design.blockages if b["kind"] == "PLACEMENT"]
+    total = 0
+    for row in design.rows:
+        x1, y1, x2, y2 = row["box"]
+        covered = []
+        for box in blockages:
+            if box[2] <= x1 or box[0] >= x2 or box[3] <= y1 or box[1] >= y2:
+                continue
+            if box[1] > y1 or box[3] < y2:
+                raise layout_text.ParseError(f"a placement blockage {box} covers part of the height of the row {row['box']}")
+            covered.append((max(box[0], x1), min(box[2], x2)))
+        open_width = x2 - x1
+        end = x1
+        for left, right in sorted(covered):
+            left = max(left, end)
+            if right > left:
+                open_width -= right - left
+                end = right
+        total += open_width * (y2 - y1)
+    return total / design.units ** 2
+
+
+def spare_area(design, library):
+    # Return the count and area of the spare cells in the placed layout
+    spares = [c for c in design.components.values() if re.match(r"spare_\d+_", c.name)]
+    return len(spares), sum(library.macros[c.master].area() for c in spares)
+
+
 def check_utilization(report, level, design, library, settings, netlist):
     target = TARGETS[level]
     excludes = scan_excludes(settings)
     area, count = synthesized_area(netlist, design.name, library, excludes)
+    spares, spares_area = spare_area(design, library)
     rows = sum((box[2] - box[0]) * (box[3] - box[1]) for box in (row["box"] for row in design.rows))
     rows_area = rows / design.units ** 2
+    logic_area = logic_rows_area(design)
     core = design.row_box()
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / design.units ** 2
-    utilization = 100.0 * area / rows_area
-    report.note(f"synthesized cells {count}, {area:.1f} um2 with scan flops; core {core_area:.1f} um2, "
-                f"rows {rows_area:.1f} um2")
+    utilization = 100.0 * (area + spares_area) / logic_area
+    report.note(f"synthesized cells {count}, {area:.1f} um2 with scan flops; spare cells {spares}, "
+                f"{spares_area:.1f} um2; core {core_area:.1f} um2, rows {rows_area:.1f} um2, "
+                f"rows open to logic {logic_area:.1f} um2")
     miss = abs(utilization - target["utilization"])
     report.result("utilization", miss <= target["tolerance"],
-                  f"{utilization:.1f}% of the rows (target {target['utilization']:.0f}% "
+                  f"{utilization:.1f}% of the rows open to logic (target {target['utilization']:.0f}% "
                   f"+- {target['tolerance']:.0f} points)")
     name = "start_utilization" if level == "lane" else "utilization"
     setting = float(settings.get(name)) * 100.0
@@ -169,11 +204,12 @@ def check_keepouts(report, level, design, library, settings):
     widths = []
     open_channels = []
     west = core[0]
+    placement = [b["box"] for b in design.blockages if b["kind"] == "PLACEMENT"]
     for k in sorted(lanes):
         lane_box = placed_box(design, library, lanes[k])
         channel = (west, lane_box[1], lane_box[0], lane_box[3])
         widths.append((channel[2] - channel[0]) / design.units)
-        if not any(b["kind"] == "PLACEMENT" and inside(channel, b["box"]) for b in design.blockages):
+        if not any(inside(channel, box) for box in placement):
             open_channels.append(f"west of u_lane{k}")
         west = lane_box[2]
     report.result("channel blockages", not open_channels,
@@ -379,7 +415,7 @@ def next_stages(netlist, net):
                     found.append(("block", (inst, pin)))
             elif pin == "SI" and netlist.is_scan_flop(inst):
                 found.append(("flop", inst))
-            elif macro.name.startswith(("BUF", "HB", "INV")) or gated_by_scan_mode(netlist, inst, pin):
+            elif macro.name.startswith(("BUF", "HB", "INV", "CKINV")) or gated_by_scan_mode(netlist, inst, pin):
                 output = [p for p in macro.pins if macro.pins[p].direction == "OUTPUT"]
                 out_net = netlist.pin_net.get((inst, output[0])) if output else None
                 if out_net:
@@ -494,8 +530,10 @@ def check_scan(report, level, design, library, settings):
                   + (f"; first left out {missing[0]}" if missing else ""))
     excludes = scan_excludes(settings)
     plain = [c for c in design.components if netlist.is_flop(c) and not netlist.is_scan_flop(c)]
+    spares = [name for name in plain if re.match(r"spare_\d+_", name)]
     unexpected = [name for name in plain if SCAN_TWIN.match(design.components[name].master)
-                  and not any(fnmatch.fnmatchcase(name, p) for p in excludes)]
+                  and name not in spares and not any(fnmatch.fnmatchcase(name, p) for p in excludes)]
+    report.note(f"{len(spares)} spare flops, outside the chains by design")
     report.result("flops left out of the chains", not unexpected,
                   f"{len(plain)} plain flops, {len(unexpected)} of them not excluded by the flow"
                   + (f" (first {unexpected[0]})" if unexpected else ""))

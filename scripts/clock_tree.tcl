@@ -3,8 +3,6 @@
 source scripts/load_design.tcl
 
 set core_insertion_limit 600.0
-set top_share_limit 320.0
-set lane_share_limit 240.0
 set core_skew_limit 100.0
 set lane_skew_limit 80.0
 set rx_insertion_limit 250.0
@@ -85,16 +83,16 @@ foreach lane [expr {$lanes eq "" ? [list ""] : $lanes}] {
     "core_clk skew within %s: %.0f ps over %d registers (limit %.0f)" \
     $name [spread $values] [llength $values] $lane_skew_limit]
 
-  # Split the insertion at the lane pin into the top's and the lane's shares of the plan
+  # Print the split of the insertion at the lane pin
+  # The specification limits only the whole insertion from the block pin, so the split is reported as built
   set pin_arrival [pin_arrival $lane core_clk]
   set inside [expr {[tcl::mathfunc::max {*}$values] - $pin_arrival}]
   if {$lane ne ""} {
-    judge [expr {$pin_arrival <= $top_share_limit}] [format \
-      "core_clk at the pin of %s: %.0f ps (the top's share %.0f)" $name $pin_arrival $top_share_limit]
+    puts [format "split: core_clk reaches the pin of %s at %.0f ps, and its registers %.0f ps after that" \
+      $name $pin_arrival $inside]
+  } else {
+    puts [format "split: core_clk reaches the registers of %s %.0f ps at most after its pin" $name $inside]
   }
-  judge [expr {$inside <= $lane_share_limit}] [format \
-    "core_clk insertion inside %s: %.0f ps at most from its pin (the lane's share %.0f)" \
-    $name $inside $lane_share_limit]
 }
 
 # Insertion of each rx_clk from its lane pin, and skew at the ADC capture flops

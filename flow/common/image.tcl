@@ -26,6 +26,16 @@ if {[info exists ::env(HIDE_GRID)] && $::env(HIDE_GRID)} {
   }
 }
 
+# Leave out the signal wires too when HIDE_WIRES is set, for a picture of the floorplan
+if {[info exists ::env(HIDE_WIRES)] && $::env(HIDE_WIRES)} {
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
 # Draw at IMAGE_RESOLUTION um a pixel, 0.05 unless given
 set resolution 0.05
 if {[info exists ::env(IMAGE_RESOLUTION)]} {

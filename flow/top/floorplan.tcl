@@ -75,8 +75,10 @@ set core_right [expr {$core_margin + $core_width}]
 
 # Size the north strip
 # The strip holds all of the top's logic, since the channels are kept for buffers. At 52% it would need only a
-# few um, but at 12 and 16 um the global routes crowded round the estimator, where the nets of all eight lanes
-# meet, and at 20 um none was over capacity. So the strip is at least 20 um
+# few um, but it also carries every wire along the row. With the chained tone sum, strips of 13.2 and 14.6 um
+# failed the routability check after placement. At 15.4 um the layout routed and met setup and hold, but the
+# routed clock trees of the top's registers came out about 100 ps later than the tree builder's estimate, which
+# broke the 600 ps insertion cap. At 20 um the trees keep within it, so the strip is at least 20 um
 set strip_height [expr {$cell_area / $utilization / $core_width + $halo}]
 set strip_derived $strip_height
 if {$strip_height < $strip_floor} {
@@ -111,9 +113,12 @@ foreach k [lsort -integer [array names lane_x]] {
   lappend channel_edges $lane_x($k) [expr {$lane_x($k) + $lane_width}]
 }
 lappend channel_edges $core_right
+# Each blockage covers whole rows, from the row that the lane row's bottom edge cuts to the one its top edge cuts
+set channel_bottom [expr {$core_margin + [snap_down [expr {$lane_y - $core_margin}] $row_height]}]
+set channel_top [expr {$core_margin + [snap_up [expr {$lane_top - $core_margin}] $row_height]}]
 foreach {left right} $channel_edges {
-  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($lane_y * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($lane_top * $dbu)}]]
+  set blockage [odb::dbBlockage_create $block [expr {round($left * $dbu)}] [expr {round($channel_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($channel_top * $dbu)}]]
   $blockage setSoft
 }
 puts "floorplan: [expr {[llength $channel_edges] / 2}] channels kept for buffers"
