@@ -3,7 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. The late changes to the top's power grid and clock
-budget were reviewed in the same way, and gave findings R3-1 to R3-5. Each
+budget were reviewed in the same way, and gave findings R3-1 to R3-5. The
+top's changed floorplan (logic in the channels, the chained tone sum, the
+outline) was reviewed on its placed and routed attempts, and gave findings
+R4-1 to R4-9. Each
 finding below was worked through as a concrete case. The table gives the failing case, its severity, the fix now in
 :doc:`spec`, and the test or run that covers it. Bench runs are named by their
 plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
@@ -160,3 +163,125 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - None needed: the neighbor paths keep at least 71 ps of hold, timed
        flat.
      - ``make top-flat-timing``.
+   * - DR-11
+     - high
+     - The outline at 52% leaves a strip of about 8.35 um: about 160 M4 and
+       108 M6 tracks once the straps are out. With the estimator at the
+       centre the worst cut carries about 390 nets, 160 of them partial
+       sums.
+     - The tone sum is chained lane by lane (44 bits a cut, ``L_EST`` 29)
+       and the top's logic placed by data flow in the channels. Three
+       different floorplans still missed the routability check at 8.35 um,
+       so the die is 73,029 um2 with a 20.2 um strip that holds the logic,
+       and the outline stays in ``signoff/pending``.
+     - Run record r07 (each attempt's placement and congestion, global
+       routing of attempts 5 and 9).
+   * - DR-12
+     - high
+     - The top's 1.08% drop rested on each rail having its own 50 um bump
+       array. On one array with alternating rails r06 read 2.18% on VDD, and
+       an array shifted by half a pitch keeps fewer whole pads.
+     - The IR analysis feeds one 50 um array whose sites alternate between
+       the rails (``scripts/bump_map.py``), against the top's share of
+       2.3%. The map is a condition of integration, and the half-pitch shift
+       is reported as its sensitivity.
+     - Top sign-off ``ir`` (2.17% VDD, 1.31% VSS, run record r08). Shifted
+       by half a pitch, outside sign-off: 2.39% VDD and 2.06% VSS, 0.09
+       points over the top's share on VDD and within 3% with a lane's 0.51%.
+   * - DR-13
+     - medium
+     - The lane's outline of 6,050 um2 leaves 44.9 um2 for more cells at
+       58%. One more height step of 2.16 um would break it and widen the top.
+     - The lane's 26 spare groups take 18.8 um2. The lane stays 129.6 um
+       high.
+     - Lane sign-off ``goals`` (6,046.6 um2); ``make check-utilization``
+       (57.6%).
+   * - DR-14
+     - medium
+     - The outline's 52% counts the top's cells over a strip, but the check
+       counted every top row, channels included, and would read about 14%.
+     - The specification defines the starting utilization over the rows open
+       to logic, the rows that no placement blockage covers, and the check
+       measures that. The channel layout reached 52.0%. The final layout's
+       logic rows are the strip's, so it reads 19.7%, which stands in
+       ``signoff/pending``.
+     - ``make check-utilization``.
+   * - R4-1
+     - high
+     - The wrap nets' repeaters followed the straight line between their
+       pins, through the lanes, and were legalized into the south margin (229
+       of 260 on SRAM 0's nets), where M6 and M7 are closed. The nets then ran
+       on M2 and M4, one bit 905 um for a span of 456 um, and in the channel
+       layout the routed wrap paths missed setup by 283.5 and 154.3 ps at SS.
+       r06's layout has the same repeater placement (227 in the margin).
+     - Carrying each wrap net along the strip by a chain of buffers fixed the
+       placement in the channel layout, which was not taken further (run
+       record r07). The final layout keeps the logic in the strip as r06 did,
+       where the wrap paths meet timing with their repeaters in the margin.
+     - Top sign-off ``slack``; ``make top-flat-timing``.
+   * - R4-2
+     - high
+     - In the channel layout, the top's port buffers on the ADC and
+       equalizer ports, taken off after ``buffer_ports``, were put back by the
+       loop that buffers the remaining bare ports: 520 cells in the margin and
+       648 in the strip.
+     - Fixed on the channel layout's scripts. The final layout keeps the
+       top's port buffers, as r06 did, since its strip holds logic anyway.
+     - Run record r07.
+   * - R4-3
+     - high
+     - At the outline the cut over lane 0 carries about 500 nets on about
+       550 free tracks: 126 between the register file and the control, 96
+       wrap, 59 scan, 41 tone sum. The routability verdict also changes
+       between stages and draws near the edge.
+     - The outline stays pending with the smallest strip tried that meets
+       every target (20.2 um); 15.4 um routed and met setup and hold but not
+       the clock insertion cap. Chaining each lane's scan chains through its
+       neighbor would take about 56 nets off the cut, but changes the
+       specification's 35 chains and is not done in this release.
+     - Run record r07; ``signoff/pending``.
+   * - R4-4
+     - medium
+     - The layer rule of the wrap nets took every non-clock pin of the wrap
+       flops, the scan enable among them, and so held the whole ``scan_en``
+       tree (141 nets) to M6 and M7. The trunk rule held the ``rx_clk``
+       chains to M6 and M7 in the margin, where both are closed.
+     - The rule now takes only the flops' D and QN nets. The ``rx_clk``
+       chains keep the trunk rule, as in r06, and route on M4 in the margin.
+     - Top place log (320 held nets, from 1,000 and more).
+   * - R4-5
+     - high
+     - The root clock gates stand in the middle of the strip, fed from a leaf
+       of the ungated tree, and the routed channel layout reached 602.3 ps at
+       the top's flops (the review's own extraction, before repair).
+     - With the logic in a strip of 15.4 um the routed top reached 627 ps
+       and 110 ps of skew at SS, and a tree with every clock net over 15 um
+       on M6 and M7 at double width 616 ps and 104 ps. With a strip of 20.2 um
+       the top reaches 588 ps and 48 ps, so the strip is 20.2 um.
+     - ``make check-clocks-top``; run record r07.
+   * - R4-6
+     - medium
+     - In the channel layout the 52% held only as an average over the logic
+       rows: per channel the fill ran from 28% to 73%.
+     - Not carried into the final layout, whose logic stands in the strip.
+     - Run record r07.
+   * - R4-7
+     - medium
+     - Each step of the tone sum and each CORDIC stage that crosses a lane
+       puts a lane pitch of wire and a full-width add into one cycle: -47.5
+       ps after global routing in the channel layout.
+     - In the strip the steps stand together near the centre. The routed
+       ECO closes what remains.
+     - Top sign-off ``slack``.
+   * - R4-8
+     - low
+     - The spare groups in the channels stand below the SRAMs, at least 58 um
+       from the channel logic, and the nine in the strip among its wires.
+     - Accepted: a metal-only change reaches them on M4 to M7.
+     - None.
+   * - R4-9
+     - low
+     - The specification gave the die as at most 67,500 um2.
+     - The specification gives the outline and the built die apart.
+     - Read in the specification.
+

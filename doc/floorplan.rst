@@ -430,25 +430,38 @@ ones (M4, M6), so the lanes' pins stay on the top's tracks.
      - 20.226 um
      - see below
    * - die
-     - 473.688 x 154.170 um
+     - 473.688 x 154.170 um = 73,029 um2
      -
 
-The strip holds all of the top's logic. At 13 taps the top has 11,737 cells,
-which take 1,755 um2 once their flops are scan flops. At the planned 52% they
-would need a strip of only 7.7 um, because the lane row fixes the die's width.
-The strip is therefore sized for routing instead. Every net between the lanes,
-the estimator and the control crosses the strip horizontally, and the lanes
-block M1 to M6 below it, so the strip and the south margin are the only places
-where a net can run along the die below M8. With the strip at 12 and at 16 um,
-global routing crowded round the estimator, and at 20 um no area was over
-capacity. The script therefore takes the larger of the 52% height and 20 um.
+The strip holds all of the top's logic. At 13 taps the top has 12,879
+cells, which take 1,961 um2 once their flops are scan flops. At the planned
+52% they would need a strip of only 8.5 um, because the lane row fixes the
+die's width. The strip is therefore sized for routing instead. Every net
+between the lanes, the estimator and the control crosses the strip
+horizontally, and the lanes block M1 to M6 below it, so the strip and the
+south margin are the only places where a net can run along the die below M8.
+With the tone sum chained lane by lane, the routability check after placement
+failed with the strip at 13.2 and 14.6 um. At 15.4 and 16.2 um the layout
+routed and met setup and hold, but at 15.4 um the routed clock tree of the
+top's registers came out about 100 ps later than the tree builder's estimate,
+so core_clk reached the top's latest flop 627 ps after the pin at SS, over
+the 600 ps cap, with 110 ps of skew across the hierarchy. At 20.2 um the same
+flow gives 588 ps and 48 ps (run record r07). The script therefore takes the
+larger of the 52% height and 20 um, which gives a die of 73,029 um2, 8.2% over
+the specification's outline of 67,500 um2. The outline stays in
+``signoff/pending``.
 
-The top's cells then fill 19% of the strip at the start (1,755 of 9,282 um2),
-and 25% once the tree, the repairs and the hold buffers are in (2,291 um2 at
-the end of routing). The 52% of the plan cannot be reached with lanes of this
-size: the die's width comes from the lane row and its height from the lanes
-and the routing of the strip, neither from the top's cells. Counting the lanes
-and SRAMs, the core is 74% full.
+Placing the top's logic in the channels instead, so that the strip would only
+carry wires, was tried at the outline and above it (run record r07). No
+placement at the outline's strip of 8.35 um passed the routability check, and
+the smallest such strip that routed with the wrap paths in it (12.1 um)
+missed timing on the SRAMs' clock and did not close in detailed routing.
+
+The starting utilization counts the top's cells over its logic rows, which
+are the strip's rows: the channels and the east margin are under placement
+blockages. The top's cells fill 19.7% of them, against the specification's 52%,
+which stands in ``signoff/pending``. Counting the lanes and SRAMs, the core
+is 74% full.
 
 SRAMs
 ~~~~~
@@ -482,6 +495,38 @@ The two wrap paths run across the die in one cycle. Lane 7's east samples
 come from SRAM 0, and lane 0's west samples come from SRAM 7 through two
 registers. Their nets are kept to M6 and M7, whose lower resistance needs
 fewer repeaters.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries spare groups for metal-only changes. A group holds a
+NAND2x1, a NOR2x1, an INVx1, a BUFx2, an AO22x1 (which serves as a
+multiplexer) and a DFFHQNx1, with all inputs tied low by its own TIELOx1 and
+all outputs open. The gates are marked dont_touch. The flop is not, because
+the tree builder stops on a dont_touch flop, and its clock is tied, so the
+builder leaves it alone. The groups are created after global placement
+(``flow/common/spares.tcl``) and legalized with the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Area
+     - Places
+   * - lane
+     - 26
+     - 182 (1.0% of 18,343)
+     - 18.8 um2
+     - a grid of 2 x 13 over the core
+   * - top
+     - 17
+     - 119 (0.9% of 12,879)
+     - 12.3 um2
+     - 9 evenly along the strip, one in the lower part of each channel
+
+The starting utilization counts the spares.
 
 Pins
 ~~~~
@@ -581,22 +626,31 @@ default V6 arrays break the deck's 45 nm spacing. After the grid is built,
 the script checks that each supply is in one piece and that every supply pin
 has a net.
 
-The static drop is analyzed with the supply fed from an assumed bump array of
-50 um pitch for each rail on M9. VDD bumps stand at x = 13.33 + 50k um and
-VSS bumps at x = 32.08 + 50k um, both in rows at y = 27, 77 and 127 um. Each
-bump is a 16 um pad, so the analysis takes five feed points 4 um apart along
-the M9 strap under it (``[power] sources`` in ``signoff/pjc_top.toml``). The
-figure depends on this map. If the same 30 sites were shared by the two rails
-as a checkerboard, an analysis of the r06 layout outside sign-off read 2.18% on
-VDD and 1.87% on VSS, over the top's 2%, and 1.69% and 1.70% with the SRAMs at
-2.5 mW. Chip integration must give the top at least the bumps of this map. The analysis draws the whole
-current of a lane, and of an SRAM, at a single point of its supply pins. For an
-SRAM that is 8.7 mW, its Liberty power at the workload plus the 2.5 mW that the
-specification assumes, so the grid over each SRAM reaches down from M8 through
-its own M7, M6 and M5 straps. With only M5 straps over the SRAMs, an SRAM's
-point dropped 35 mV from its own current. With M7 and M8 at 10.8 um, the point
-of a lane dropped 14 mV, the top's whole share of the drop, so both are at half
-that pitch or less.
+The static drop is analyzed with the supply fed from one bump array of 50 um
+pitch whose sites alternate between VDD and VSS, like a checkerboard. The
+first site, a VDD bump, is at x = 13.33 um and y = 27 um, and the array holds
+30 whole pads on the die, 15 of each rail. Each bump is a 16 um pad on M9,
+so the analysis feeds every M9 strap of the site's rail under the pad at five
+points 4 um apart. A VDD pad covers one VDD strap and a VSS pad two VSS straps.
+``scripts/bump_map.py`` writes these points into ``[power] sources`` of
+``signoff/pjc_top.toml``. The block does not choose where the chip's array
+falls, so this map is a condition of integration. The sign-off reads 2.17% on
+VDD and 1.31% on VSS with it (run record r08), against the top's share of
+2.3%. With the array shifted by half a pitch in x and y, 18 whole pads fall on
+the die, and the same analysis, run outside sign-off on a copy of the
+configuration (``scripts/bump_map.py --shift 0.5``), reads 2.39% on VDD and
+2.06% on VSS, both at SRAM 0. That is 0.09 points over the top's share on VDD
+and within the 3% of a rail with a lane's 0.51%.
+
+The analysis draws the whole current of a lane, and of an SRAM, at a single
+point of its supply pins. For an SRAM that is 8.7 mW, its Liberty power at the
+workload plus the 2.5 mW that the specification assumes, so the grid over each
+SRAM reaches down from M8 through its own M7, M6 and M5 straps. A static drop
+only grows with current, so this figure bounds the specification's case of
+2.5 mW from above, and nothing of the specification is unmet there. With only
+M5 straps over the SRAMs, an SRAM's point dropped 35 mV from its own current.
+With M7 and M8 at 10.8 um, the point of a lane dropped 14 mV, so both are at
+half that pitch or less.
 
 Routing
 ~~~~~~~
@@ -605,11 +659,9 @@ The top routes on M2 to M7. M6 and M7 are blocked for signal wires in the south
 margin, from the die's edge up to the lanes: the margin is two um of rows that
 the ADC wires cross on M5 and the rx_clk chains run along on M4, and when it was
 open up to the lanes the global router sent the wrap nets along it on M6, which
-left 25,000 router violations there. The wrap nets and the lanes' chain inputs
-are kept to M6 and M7 and so cross the die in the strip. Lane 0's two wrap
-registers are kept in boxes of the strip, the first just west of the central
-control and the second next to the register file at the west end, so each of
-the three hops from SRAM 7 to lane 0 is about a third of the die.
+left 25,000 router violations there. The wrap nets are kept to M6 and M7 and
+so cross the die in the strip. The lanes' chain inputs are not: with those 32
+nets on M6 as well, the strip's M6 filled and the routability check failed.
 
 Clock trees
 ~~~~~~~~~~~
@@ -670,14 +722,14 @@ The r05 layout gave these arrivals on extracted wires (ps):
      - 221
      - 146
 
-Timed flat across the hierarchy on the layout of r06 (``make
+Timed flat across the hierarchy on the layout of r08 (``make
 check-clocks-top``, late arrivals with the 5% derate), the lanes' pins see
-core_clk 360 to 386 ps after the block pin at the slow corner and 285 to 309 ps
-at the typical corner, so at the slow corner they are past the top's 320 ps
-share of the plan. The tree is balanced to the top's own registers behind the
-estimator's gate, which sit deepest. The lanes' own trees add 186 to 189 ps, no
-flop is more than 591 ps from the core_clk pin, and the skew across the
-hierarchy is 57 ps. At the register file the register tree arrives 6 ps after
-the core tree at the slow corner (sign-off's means of 542 and 536 ps over the
-port registers), where 30 ps ahead was planned, and the paths between the two
-trees meet setup and hold.
+core_clk 361 to 384 ps after the block pin at the slow corner, and the lanes'
+own trees add 190 to 197 ps. No flop is more than 588 ps from the core_clk
+pin, against the specification's 600 ps, and the skew across the hierarchy
+is 48 ps, against 100 ps. The split between the top's tree and the lane's is
+not specified; the check prints it. The tree is balanced to the top's own
+registers behind the estimator's gate, which sit deepest. In a strip of 15.4
+um the same flow left those registers about 100 ps later than the builder's
+estimate, and the insertion reached 627 ps (run record r07), which is why the
+strip stays at 20 um.

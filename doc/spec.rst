@@ -163,6 +163,38 @@ Partial-sum rotation and sum
 ``S_i = sum((-1)**k * ps_i_k)`` and ``S_q = sum((-1)**k * ps_q_k)`` over the
 eight lanes, exact in 23 bits.
 
+The sum is formed in two chains that run from the ends of the lane row towards
+the centre. Each lane has its own stage (``u_step0`` to ``u_step7`` in the
+estimator's ``u_sum``), which is placed beside the lane, so that only one
+running sum of at most 22 bits for I and for Q crosses the strip between two
+lanes. The stage at place ``n`` of its chain (0 to 3) holds its lane's
+``ps_i`` and ``ps_q`` in ``n`` registers, the first of them in cycle 5, and
+adds them with the lane's sign to the running sum of the same frame in cycle
+``5 + n``. The first stage of each chain registers its lane directly. The
+centre adds the two chains into ``S``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - West chain
+     - East chain
+   * - 5
+     - ``u_step0`` registers ``+ps_0``
+     - ``u_step7`` registers ``-ps_7``
+   * - 6
+     - ``u_step1`` adds ``-ps_1``
+     - ``u_step6`` adds ``+ps_6``
+   * - 7
+     - ``u_step2`` adds ``+ps_2``
+     - ``u_step5`` adds ``-ps_5``
+   * - 8
+     - ``u_step3`` adds ``-ps_3``
+     - ``u_step4`` adds ``+ps_4``
+   * - 9
+     - ``S`` = west + east, registered at the centre
+     -
+
 Estimator loops
 ~~~~~~~~~~~~~~~
 
@@ -224,8 +256,8 @@ cycle, and one read address, which trails it by ``DM_DELAY``:
 
 ``DM_DELAY = L_EST + G - L_DATA + DM_TRIM``
 
-with ``L_EST = 27`` and ``L_DATA = 7`` from the schedule below. ``DM_TRIM`` is
-signed, -16 to 15, so ``DM_DELAY`` spans 4 to 97. The hardware accepts 2 to
+with ``L_EST = 29`` and ``L_DATA = 7`` from the schedule below. ``DM_TRIM`` is
+signed, -16 to 15, so ``DM_DELAY`` spans 6 to 99. The hardware accepts 2 to
 127, so the read and write addresses of one SRAM are never equal in a cycle,
 and every value of the register is usable. The 128 entries hold the
 requirements' worst case of 40 cycles of estimator latency, 64 of lowpass
@@ -257,30 +289,35 @@ locked.
      - ``ps_i``, ``ps_q`` output registers
      -
    * - 5
-     - top ``ps`` input registers
+     - ``ps`` input registers of the sum stages, lanes 0 and 7 enter their
+       chains
      -
-   * - 6, 7
-     - rotation and eight-way sum, ``S`` register in cycle 7
+   * - 6 to 8
+     - rotation and sum, one lane added to each chain per cycle
      -
-   * - 8, 9
+   * - 9
+     - ``S`` register, west chain plus east chain
+     -
+   * - 10, 11
      - ``y1``, then ``y2``
      -
-   * - 10 to 18
-     - CORDIC, pre-rotation and two iterations per stage; ``phi`` in 18
+   * - 12 to 20
+     - CORDIC, pre-rotation and two iterations per stage; ``phi`` in 20
      -
-   * - 19 to 23
-     - unwrap (19), tracking loop and ``e`` (20), scaling (21 to 23, the
-       estimator's ``est`` register in 23)
+   * - 21 to 25
+     - unwrap (21), tracking loop and ``e`` (22), scaling (23 to 25, the
+       estimator's ``est`` register in 25)
      -
-   * - 24
-     - top ``est`` output register
+   * - 26
+     - top ``est`` output registers, one for lanes 0 to 3 and one for
+       lanes 4 to 7
      -
-   * - 25
+   * - 27
      - ``est`` repeater register in the strip, at the lane pins
      -
-   * - 26, 27
+   * - 28, 29
      - lane ``est`` input register, fan-out register; ``est[w]`` at the
-       multiplier input in 27 (``L_EST``)
+       multiplier input in 29 (``L_EST``)
      -
    * - D+1 .. D+2
      -
@@ -407,6 +444,15 @@ gated tree has a root clock gate (``pjc_clock_gate``), whose test enable is
 and the SRAM clocks. The register file, the enable sequencer and the lanes'
 port control registers run on ungated clocks.
 
+``core_clk`` reaches every flop at most 600 ps after the block pin, root
+clock gates included, so that the chip can balance the equalizer's tree to it.
+Its skew is at most 100 ps over all flops of the block and at most 80 ps over
+the flops of one lane. Each ``rx_clk`` reaches its lane's flops at most 250 ps
+after the lane pin, with at most 80 ps of skew over the ADC capture flops.
+How the 600 ps divide between the top's tree up to the lane pins and the lane's
+own tree is not specified. The split as built is given in :doc:`floorplan`,
+section "Clock trees", and ``make check-clocks-top`` prints it.
+
 Crossings
 ~~~~~~~~~
 
@@ -457,6 +503,18 @@ and in the cycle after it falls. The load must come at least 16 cycles
 gives it, because the write side of the elastic buffer restarts only then. A
 load in the first few cycles of ``cfg_enable`` reads words of the last run.
 
+A clear also resets the write side of each elastic buffer as ``core_rst_n``
+does. The write pointer returns to 0 and the overflow flag falls on the
+``rx_clk`` edges that see the synchronized ``cfg_clear``, so a cleared lane
+holds the same state in both clock domains as a lane after ``core_rst_n``,
+whatever its last run left. No port depends on this while the sequencer drives
+the lanes. Without it the write pointer would run on through the clear, which
+the start load does not see because it takes the pointer only relative to
+itself, and the overflow flag would fall one or two ``rx_clk`` cycles later,
+still inside CLEAR. Only a start load in the first four cycles of
+``cfg_enable`` would differ, reading the newest words instead of words of the
+last run.
+
 Datapath flops have no reset and are flushed by valid bits. The loop
 accumulators clear on reset and on every enable.
 
@@ -501,27 +559,50 @@ beside it, and the register file at the west end. ADC pins are on the south
 edge under their lane, corrected samples leave on the north edge over it, and
 clocks, resets, test and AXI4-Lite pins are on the west edge. The lanes route
 to M6 with their supply pins on M6, the top to M7 with its grid on M7 to M9.
-The sizes follow from the first synthesis and are derived in
-:doc:`floorplan`.
-The lane's port budgets follow from the top's registers and wires and are
-derived in :doc:`floorplan`, section "Lane port budgets".
+The outline is the lane row with its channels and margins plus the top's own
+cells at 52% starting utilization, at most 67,500 um2. The built die is
+larger, because its strip must carry the wires along the row
+(:doc:`floorplan`, section "Sizes").
+
+The starting utilization of a level is the area of its synthesized cells,
+flops counted as their scan twins and spare cells included, over the rows that
+the floorplan opens to its logic, which are every row where the global placer
+may put a cell. Rows under a placement blockage (at the top the channels and
+the east margin) are kept for repair buffers, spare cells and fill, and are
+not logic rows. ``make
+check-utilization`` measures both levels so, against 58% for the lane and 52%
+for the top, each within 2 points. The sizes are derived in :doc:`floorplan`,
+with the lane's port budgets in its section "Lane port budgets".
+
+Each level carries spare cells for metal-only changes, about 1% of its cells,
+in groups of a NAND, a NOR, an inverter, a buffer, an AND-OR (which serves as
+a multiplexer) and a flop, with every input tied low by the group's own tie
+cell. :doc:`floorplan` gives their count and places.
 
 RTL freeze
 ----------
 
 The RTL in ``rtl/`` is frozen at commit ``935d283``, which set ``TAPS`` to 13.
-Every layout and sign-off run since then has been built from it. A later change
-to the RTL needs a reason from a sign-off report, a design review or a failing
-test, and its commit message must name that reason. Coverage of at least 90% of
-lines and branches at each level runs in continuous integration from the
-freeze on, with the mutant checks.
+A later change to the RTL needs a reason from a sign-off report, a design
+review or a failing test, and its commit message must name that reason.
+Coverage of at least 90% of lines and branches at each level runs in
+continuous integration from the freeze on, with the mutant checks.
+
+One change has been made since the freeze. At the outline's strip of about
+8 um, the placed top could not route the 160 partial-sum bits that crossed
+each cut of the strip to the estimator at the centre (run record r07, first
+attempt). The tone sum is therefore chained lane by lane from both ends, and
+the estimate leaves the centre through one register for each half of the row.
+That adds two cycles to ``L_EST`` (29) and 430 flops, and leaves every value
+as it was.
 
 Known limitations
 -----------------
 
 The reference model shows three properties of the estimator that you should
 know when you choose the loop gains. They follow from the algorithm as
-specified, not from the implementation.
+specified, not from the implementation. The last item but one is a cost of
+the derivative at 13 taps.
 
 * The tracking loop removes jitter below its bandwidth together with the
   tone's frequency offset. With the reset gains (``KP`` 4, ``KI`` 10) the
@@ -532,6 +613,12 @@ specified, not from the implementation.
   move while ``0 <= e < 2**KI``. A tone offset then leaves a constant residual
   of a few hundred phase units, an offset of 4 to 14 LSB in ``est`` at the
   reset gains, growing with ``KI``.
+* At 13 taps the sixth derivative coefficient rounds to 0, so the outermost
+  neighbor sample on each side (``nb_west_in[7:0]`` and ``nb_east_in[47:40]``)
+  reaches lane pins that drive nothing. The top still carries them: 8 of the
+  48 bits of each wrap register (16 flops), 16 of the 96 wrap wires across the
+  die, and 112 of the 672 neighbor wires across the channels. They are kept in
+  this release, because the interface fixes the width.
 * Zero lag between ``est[f + G + DM_TRIM]`` and the true jitter of frame
   ``f`` holds for jitter well inside both the lowpass and the loop bandwidth.
   The model's check of the delay matching therefore turns the loop off and

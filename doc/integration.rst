@@ -1,0 +1,304 @@
+Oleron-PJC integration notes
+============================
+
+``pjc_top`` is a hard block of 473.688 x 154.170 um in ASAP7. It holds eight hardened lanes (``pjc_lane``) in a row along its
+south edge, a 128x64 two-port SRAM in the channel beside each lane, and the
+top's estimator, control and AXI4-Lite register file. ADC words enter on the
+south edge under their lane, corrected words leave on the north edge over it,
+and every clock, reset, test and AXI4-Lite pin is on the west edge. The block routes on M2 to M7 and carries its supply grid up to M9. You
+place it as one macro from the views that ``make handoff`` writes, and time it
+with its Liberty views and their constraints.
+
+The figures below come from the layouts and sign-off runs of run record
+r08. Every figure that rests on the SRAM's typical-only model is an
+estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - What the chip must give it
+   * - ``core_clk``
+     - 888.9 ps
+     - The chip PLL's clock. The block's port budgets count from the mean
+       arrival of ``core_clk`` at the block's own registers, so balance the
+       equalizer's tree to that insertion: 526 ps at the slow corner, 409 ps
+       at the typical and 343 ps at the fast corner. No flop may be more than
+       600 ps from the pin, and the furthest is 588 ps at SS (``make
+       check-clocks-top``).
+   * - ``axi_clk``
+     - 1777.8 ps
+     - ``core_clk`` divided by two in the chip clock unit, edge-aligned with
+       ``core_clk`` at the block's pins. Paths between the two trees are timed
+       as synchronous, and any skew between the two pins adds to them.
+   * - ``rx_clk0`` to ``rx_clk7``
+     - 888.9 ps nominal, high for 45 to 55% of the period
+     - One per lane from the ADC's output divider, asynchronous to
+       ``core_clk`` and to each other. ADC data is timed against
+       ``rx_clk<k>`` at lane ``k``'s own clock pin, which the block's route
+       reaches 30 ps (lane 0) to 337 ps (lane 7) after the port at SS, as the
+       tree builder estimated it on global routes.
+   * - ``scan_clk``
+     - 10 ns
+     - Scan shift only. Hold it low in functional mode.
+
+Each timing view carries the insertion delay of its clocks in its clock tree
+arcs, so a chip-level timer that propagates clocks into the view sees the
+latency that you balance to.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in every domain that they reset. They can be asserted together
+or alone, at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Minimum assertion
+     - After release
+   * - ``core_rst_n``
+     - the top's core domain and each lane's core and ``rx_clk`` domains
+     - 16 ``core_clk`` cycles
+     - logic leaves reset on the fourth rising edge of its clock and takes
+       its first transfer on the fifth
+   * - ``axi_rst_n``
+     - the register file, whose reset values disable the canceller
+     - 8 ``axi_clk`` cycles
+     - AXI4-Lite takes no transfer for 4 ``axi_clk`` cycles
+
+The ``core_rst_n`` length covers four cycles of each ``rx_clk``, which must
+therefore be running while it is asserted. Inside the block the release is
+bounded to one period of the clock that it resets, from the pin.
+:doc:`spec`, section "Resets", gives the behaviour of each reset.
+
+Port budgets
+------------
+
+Budgets are counted from the mean clock arrival at the block's registers,
+except the ADC budget, which counts from ``rx_clk<k>`` at lane ``k``'s clock
+pin. The constraints of each timing view (``pjc_top_<corner>.sdc``) give the
+same budgets as delays at the ports, with the clock arrival of that corner
+taken in, so you read them as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - ``adc_data<k>``, ``adc_mark<k>`` in
+     - func
+     - ``rx_clk<k>`` at lane ``k``'s pin
+     - 420
+     - 150
+   * - ``eq_data<k>``, ``eq_valid<k>`` out
+     - func
+     - ``core_clk``
+     - 400
+     - 0
+   * - ``s_axi_*`` in and out
+     - func
+     - ``axi_clk``
+     - 800
+     - 0
+   * - ``scan_in``, ``scan_out`` of chains on core and ``rx_clk`` trees,
+       ``scan_mode``, ``scan_en``
+     - func
+     - ``core_clk`` or ``rx_clk<k>`` at the lane pin
+     - 266.7
+     - 0
+   * - ``scan_in[34]``, ``scan_out[34]``
+     - func
+     - ``axi_clk``
+     - 533.3
+     - 0
+   * - every data port
+     - scan_shift
+     - ``scan_clk``
+     - 3000
+     - 0
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output carries
+5 fF in all constraints. The block ignores address bits ``[1:0]`` and data bits
+``[31:17]`` with their strobe ``s_axi_wstrb[3]``, so those inputs drive nothing.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins
+     - Slow, typical, fast
+   * - ``VDD``
+     - M9 straps 2 um wide at 12.5 um pitch across the block
+     - 0.63, 0.70, 0.77 V
+   * - ``VSS``
+     - M9 straps between the ``VDD`` straps
+     - 0 V
+
+The block has one supply domain and feeds its lanes through its own grid. The
+static drop may be 3% per rail, of which the top takes 2.3% and each lane
+0.7%. The top's figure assumes one bump array of 50 um pitch on M9 whose sites
+alternate between ``VDD`` and ``VSS``, so each rail has every other site. The
+sites lie at x = 13.33 + 50i um (i = 0 to 9) and y = 27, 77 and 127 um from the
+block's origin, ``VDD`` where i plus the row's index is even, and the analysis
+feeds each 16 um pad at five points 4 um apart along every M9 strap of its
+rail under it. With this map the top reads 2.17% on ``VDD`` and 1.31% on
+``VSS``, and a lane 0.51% and 0.50%. The block does not choose where your
+array falls, so this map is a condition of integration: give the block at
+least these bumps. With the array shifted by half a pitch in x and y, 18
+whole pads fall on the block and the top reads 2.39% on ``VDD`` and 2.06% on
+``VSS``, both at SRAM 0 (analyzed outside sign-off, as the map's sensitivity).
+That is over the top's 2.3% on ``VDD``, but with a lane's 0.51% it stays
+within the 3% of a rail.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - whole block at the workload, TT, lanes and SRAMs included
+     - 222.7 mW
+     - top sign-off of r08
+   * - standard cells at full load, TT, SRAMs left out
+     - FIGURE_FULL mW
+     - ``make check-idle-power`` on r08
+   * - standard cells idle, clocks running and the canceller disabled
+     - FIGURE_IDLE
+     - ``make check-idle-power`` on r08
+   * - each SRAM in the drop analysis
+     - 8.7 mW, its Liberty power at the workload (6.1 mW) and the 2.5 mW
+       that the specification assumes. A static drop only grows with current,
+       so this bounds the specification's case of 2.5 mW from above.
+     - top sign-off of r08
+
+In idle the root clock gates stop the lanes, the estimator and the SRAMs, so
+only the trunks up to the gates, the register file, the enable sequencer and
+leakage remain.
+
+SRAM model
+----------
+
+The SRAMs are the kit's ``fakeregfile_128x64``. Its Liberty file has a
+typical corner only, so every corner's constraints take it and derate its
+delays by 10%, early and late. Its timing paths (the SRAM data to and from the
+lanes and lane 7's east samples from SRAM 0), its power and the drop round
+it are therefore estimates, and so is every figure above that includes them.
+The kit has no layout of it: ``pjc_top.gds`` holds each SRAM as an empty cell
+named ``fakeregfile_128x64``, which you must fill with the memory's own
+layout.
+
+Scan
+----
+
+The block has 35 chains. ``scan_in[4k+j]`` and ``scan_out[4k+j]`` are chain
+``j`` of lane ``k``, where chains 0 and 1 run on the lane's core tree and 2
+and 3 on its ``rx_clk`` tree. Chains 32 and 33 run on the top's core tree and
+chain 34 on its ``axi_clk`` tree. Together they hold 42,931 flops, 5,073 in
+each lane and 2,347 in the top's own chains.
+
+To shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``core_clk`` and
+``axi_clk`` low, and clock ``scan_clk`` at up to 100 MHz. Every clock root
+then selects ``scan_clk``. The kit's scan flop has an inverting output only,
+so every stage of a chain inverts and a chain of odd length returns its
+pattern inverted. ``make check-scan-top`` (``scripts/scan_shift.py``) shifts a
+random pattern through every chain of the final netlists in the simulator,
+with the other inputs held low, and finds each chain's length. Its bench is a
+starting point for your own. :doc:`floorplan`, section "Scan chains", gives
+the chains of the lane.
+
+Hand-off files
+--------------
+
+``make handoff`` reads the final layouts of both levels and writes these files
+into ``build/handoff``. It fails if one is missing or empty, or names a folder
+of the machine that wrote it. All constraints are in ps and fF and begin with
+``set_units`` to say so. The lane's pins are listed in :doc:`lane_pins`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - How it is made
+   * - ``pjc_top.gds``
+     - the top with its lanes and the kit's cells, SRAM cells empty
+     - the top's final GDS, streamed by KLayout from its DEF with the lane's
+       GDS merged in
+   * - ``pjc_lane.gds``
+     - the lane
+     - the lane's final GDS
+   * - ``pjc_top.lef``
+     - abstract: pins where they are, and every layer in use blocked over the
+       die
+     - written by the router from the top's final database
+   * - ``pjc_lane.lef``
+     - abstract: pins on M4 to M6, M1 to M6 blocked
+     - written by the router from the lane's final database
+   * - ``pjc_top_slow.lib``, ``_typ``, ``_fast``
+     - timing view of the top, functional mode
+     - written by the router, one corner a session, from the functional
+       constraints without the port drivers, with the lane's views of that
+       corner and the parasitics below
+   * - ``pjc_top_slow.sdc``, ``_typ``, ``_fast``
+     - constraints of the view of that corner: clocks, port budgets as delays
+       at the ports, drivers and loads
+     - the same session's constraints, each budget resolved at the port.
+       Derates and exceptions inside the block stay in the view.
+   * - ``pjc_lane_slow.lib``, ``_typ``, ``_fast``
+     - timing view of the lane, functional mode
+     - written by the router in the same way, on the lane's own extraction
+   * - ``pjc_top.v``, ``pjc_lane.v``
+     - gate netlists without taps and fill
+     - written by OpenROAD from the final DEF
+   * - ``pjc_top.spef``, ``pjc_lane.spef``
+     - parasitics of each netlist, for every corner
+     - extracted by OpenROAD from the final DEF with the kit's rules, which
+       hold a single model
+   * - ``pjc_top.func.sdc``, ``pjc_top.scan_shift.sdc``, ``pjc_lane.func.sdc``,
+       ``pjc_lane.scan_shift.sdc``
+     - constraints of each level's netlist in each mode, with propagated clocks
+     - written by the router from the final layout at all three corners, with
+       each budget's reference register resolved, so they need no other file
+
+``make handoff-check`` reads the views as you would. It reads each level's
+netlist constraints into its netlist alone and fails on any warning. At each
+corner it then times the top flat on the final netlists and parasitics, and
+again as one cell of ``pjc_top.lef`` and ``pjc_top_<corner>.lib`` in a wrapper
+with the view's constraints, and compares the slack of every ADC, AXI4-Lite
+and equalizer port. A port may read at most 5 ps better in the view than flat
+and at most 75 ps worse. A port reads worse in the view for three reasons. An
+output budget loses at the port the credit of the clock path that its
+launching register shares with the reference register. Flat timing counts the
+``core_clk`` budgets from a register of a lane, where the view counts them from
+one of the top. And the router's timer, which writes the view, gives some of
+the top's paths less slack than OpenSTA does.
+
+Open items
+----------
+
+* The design is not signed off. The top's outline is 73,029 um2 against at
+  most 67,500 um2, and its starting utilization 19.7% against 52%; both
+  stand among the sign-off's pending items with their figures.
+* The timing views leave out exceptions that end inside the block, such as
+  the bound of ``core_rst_n`` into each lane, so they may time paths from
+  ``core_rst_n`` too tightly.
+* There is no timing view of scan shift. Shift is timed on the netlists with
+  their ``scan_shift`` constraints.
+* Capture under ``scan_mode`` with ``scan_en`` low is not constrained.
