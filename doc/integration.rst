@@ -177,10 +177,10 @@ Power
      - 222.7 mW
      - top sign-off of r08
    * - standard cells at full load, TT, SRAMs left out
-     - FIGURE_FULL mW
+     - 146.1 mW
      - ``make check-idle-power`` on r08
    * - standard cells idle, clocks running and the canceller disabled
-     - FIGURE_IDLE
+     - 5.53 mW, 3.8% of full load, at most 12% allowed
      - ``make check-idle-power`` on r08
    * - each SRAM in the drop analysis
      - 8.7 mW, its Liberty power at the workload (6.1 mW) and the 2.5 mW

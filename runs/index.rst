@@ -118,3 +118,45 @@ of each run that decided something is linked in the first column.
      -
      - 0
      - 2,551
+   * - :doc:`r07_top_outline`
+     - top
+     - ``c384ebc``
+     - placement and global routing at and above the outline, logic in the
+       channels
+     - -21.9 to +2.9
+     -
+     -
+     - 0 to 752
+     -
+     - 2,144 to 2,464
+   * - :doc:`r07_top_outline`
+     - top
+     - ``20f8eff``
+     - GDS at strips of 15.4 to 20.2 um, logic in the strip
+     - +30.9 to +34.5
+     - 0
+     - +9.3 to +22.0
+     - 0
+     - 0
+     - 2,640 to 2,814
+   * - :doc:`r08_signoff`
+     - lane
+     - ``20f8eff``
+     - GDS and sign-off, spare cells
+     - +36.3 (sign-off +44.5)
+     - 0
+     - +10.0 (sign-off +9.2)
+     -
+     - 0
+     - 3,576.3
+   * - :doc:`r08_signoff`
+     - top
+     - ``20f8eff``
+     - GDS and sign-off, chained sum, strip 20.2 um
+     - +34.5 (sign-off +27.2)
+     - 0
+     - +22.0 (sign-off +20.8)
+     - 0
+     - 0
+     - 2,640.1
+
