@@ -159,4 +159,13 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 2,640.1
-
+   * - :doc:`r09_release`
+     - both
+     - ``84d11d3``
+     - release 1.0 from a clean checkout: GDS, sign-off, checks, hand-off
+     - +27.2 (top), +44.5 (lane)
+     - 0
+     - +20.8 (top), +9.2 (lane)
+     - 0
+     - 0
+     - 2,640.1 (top), 3,576.3 (lane)

@@ -17,6 +17,35 @@ against at most 67,500 um2) and its starting utilization (19.7% against
 OPEN: every check passes but the outline goal. Every project check passes but
 the top's utilization.
 
+## Release 1.0
+
+Release 1.0 is the implementation of Oleron-PJC at the commit that carries
+this note. It was built from a clean checkout with an empty `build/` by
+`make signoff` and `make handoff` (run record [r09](runs/r09_release.rst)),
+which reproduced the routed layouts of run record r08 exactly.
+
+It contains the RTL of both levels with the chained tone sum, the reference
+model, both testbenches, the constraints, the layout flow of both levels with
+spare cells, the sign-off configurations, the project's checks, and the
+hand-off views that `make handoff` writes (GDS, abstract LEF, Liberty at three
+corners, netlists, SPEF and stand-alone SDC of both levels), with the
+integration notes in [doc/integration.rst](doc/integration.rst) and the lane's
+pin table in [doc/lane_pins.rst](doc/lane_pins.rst).
+
+The figures are those of the table above. The design is not signed off: the
+lane gives SIGNOFF PASS and the top SIGNOFF OPEN, and every project check
+passes but one. Open, with their figures:
+
+- the top's outline, 73,029 um2 against at most 67,500 um2;
+- the top's starting utilization, 19.7% against 52%.
+
+The weaknesses under "Open" in the status below come with the release,
+among them the static drop of 2.39% on VDD with the bump array shifted by half
+a pitch (outside sign-off; 2.17% with the stated map).
+
+`signoff run --release` was not run, because items stand in
+`signoff/pending`.
+
 ## Targets and results
 
 Figures come from the runs named in the last column, on the layouts that the
@@ -75,6 +104,8 @@ Done:
 - Whole sign-off of both levels (lane SIGNOFF PASS; top SIGNOFF OPEN, the outline goal open).
 - The project's own checks in `scripts/` and the hand-off views
   (`make handoff`, checked by `make handoff-check`).
+- Release 1.0, built and checked from a clean checkout
+  ([r09](runs/r09_release.rst)).
 
 Open:
 
@@ -94,8 +125,9 @@ Open:
   clock gates and are caught by the gate checkers in `tests/run_bench.sh` and
   `tests/run_lane_bench.sh`, which the sign-off's bench may not run; the
   others are listed with their reasons in [tb/README.rst](tb/README.rst).
-- Release 1.0 has not been cut: it follows a clean `make signoff` and
-  `make handoff`.
+- With the bump array shifted by half a pitch, the top's static drop reads
+  2.39% on VDD, 0.09 points over its 2.3% share (outside sign-off; within
+  the 3% of a rail with a lane's 0.51%).
 
 ## Using the repository
 
