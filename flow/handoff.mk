@@ -82,7 +82,8 @@ handoff: $(HANDOFF_FILES)
 # Read the views as an integrator would
 # Each level's constraints are read into its netlist alone. At each corner the top is timed flat on its final
 # netlists and parasitics, and then as one cell of its abstract and timing view with the view's own
-# constraints, and every port is compared. The check reads what it finds in HANDOFF_DIR and builds nothing.
+# constraints, and every port is compared, as is each reset's release at each clock. The check reads what it
+# finds in HANDOFF_DIR and builds nothing.
 HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/check
 HANDOFF_CHECK_ENV = HANDOFF_DIR=$(HANDOFF_DIR) WORK=$(HANDOFF_CHECK_DIR)
 handoff-check:

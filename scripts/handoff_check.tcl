@@ -71,9 +71,25 @@ set groups {
 set optimism 5.0
 set pessimism 75.0
 
+# Reset ports whose release bound the view's constraints restate by clock
+set resets {core_rst_n axi_rst_n}
+
 # Return the setup or hold slack of a port, which is that of the worst path through it, or INF where none is timed
 proc port_slack {port side} {
   set slack [get_property $port slack_$side]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    return INF
+  }
+  return $slack
+}
+
+# Return the setup or hold slack of the worst path from a port to the registers of one clock, or INF
+proc release_slack {port clock side} {
+  set path [find_timing_paths -from $port -to [get_clocks $clock] -path_delay $side]
+  if {$path eq ""} {
+    return INF
+  }
+  set slack [get_property $path slack]
   if {![string is double -strict $slack] || abs($slack) > 1e20} {
     return INF
   }
@@ -151,8 +167,37 @@ switch -- $step {
         fail "flat $corner: no port of $group has a timed path"
       }
     }
+
+    # Write the release slack of each reset at each clock that it releases, the worst over the registers of that
+    # clock which the port reaches
+    foreach reset $resets {
+      set found {}
+      foreach end [get_fanout -from [get_ports $reset] -endpoints_only -flat] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $end]] {
+          if {![get_property $pin is_register_clock]} continue
+          foreach clock [get_property $pin clocks] {
+            set clock [get_name $clock]
+            foreach side {max min} {
+              set slack [port_slack $end $side]
+              if {![dict exists $found $clock $side] || [dict get $found $clock $side] eq "INF" ||
+                ($slack ne "INF" && $slack < [dict get $found $clock $side])} {
+                dict set found $clock $side $slack
+              }
+            }
+          }
+        }
+      }
+      if {![dict size $found]} {
+        fail "flat $corner: $reset releases no register"
+      }
+      dict for {clock slacks} $found {
+        puts $channel [list reset $reset $clock [dict get $slacks max] [dict get $slacks min]]
+        incr count
+      }
+      puts "handoff: clocks whose registers $reset releases: [dict keys $found]"
+    }
     close $channel
-    puts "handoff: flat slacks of $count ports written to $figures_file"
+    puts "handoff: flat slacks of $count ports and reset clocks written to $figures_file"
   }
 
   view {
@@ -223,30 +268,45 @@ switch -- $step {
     close $channel
     set worst {}
     set failures {}
+    set released {}
     foreach line $lines {
-      if {[llength $line] != 4} {
+      if {[lindex $line 0] eq "reset" && [llength $line] == 5} {
+        lassign $line group name clock flat_max flat_min
+        set group $name
+        dict set released $name $clock 1
+      } elseif {[llength $line] == 4} {
+        lassign $line group name flat_max flat_min
+        set clock ""
+      } else {
         fail "$figures_file: cannot read the line '$line'"
       }
-      lassign $line group name flat_max flat_min
       set port [get_ports -quiet $name]
       if {$port eq ""} {
         fail "the wrapper has no port $name"
       }
+      if {$clock ne "" && [get_clocks -quiet $clock] eq ""} {
+        fail "the view's constraints have no clock $clock"
+      }
+      set label [expr {$clock eq "" ? $name : "$name at $clock"}]
       foreach side {max min} reference [list $flat_max $flat_min] {
-        set slack [port_slack $port $side]
+        if {$clock eq ""} {
+          set slack [port_slack $port $side]
+        } else {
+          set slack [release_slack $port $clock $side]
+        }
         if {$reference eq "INF" || $slack eq "INF"} {
           if {$reference ne $slack} {
-            lappend failures "$name $side: flat $reference, view $slack"
+            lappend failures "$label $side: flat $reference, view $slack"
           }
           continue
         }
         if {![string is double -strict $reference]} {
-          fail "$figures_file: cannot read the slack '$reference' of $name"
+          fail "$figures_file: cannot read the slack '$reference' of $label"
         }
         set difference [expr {$slack - $reference}]
         set good [expr {$difference <= $optimism && $difference >= -$pessimism}]
         if {!$good} {
-          lappend failures [format "%s %s: flat %.2f, view %.2f" $name $side $reference $slack]
+          lappend failures [format "%s %s: flat %.2f, view %.2f" $label $side $reference $slack]
         }
         set key [list $group $side]
         if {![dict exists $worst $key]} {
@@ -257,14 +317,36 @@ switch -- $step {
           [expr {min($low, $difference)}] [expr {max($high, $difference)}] [incr compared]]
       }
     }
-    puts [format "handoff: %-9s %-4s %6s %10s %10s %19s" group side ports "worst flat" "worst view" "view - flat"]
+    # Fail on a clock that a reset releases in the view but not in flat timing
+    foreach reset $resets {
+      if {![dict exists $released $reset]} {
+        fail "$figures_file: no flat release slack of $reset"
+      }
+      foreach clock [all_clocks] {
+        set clock [get_name $clock]
+        if {![dict exists $released $reset $clock] && [release_slack [get_ports $reset] $clock max] ne "INF"} {
+          lappend failures "$reset at $clock max: timed in the view, not flat"
+        }
+      }
+    }
+
+    # Print the worst of each group and each reset
+    # A reset has no hold check on either side, so only its setup row is printed.
+    puts [format "handoff: %-10s %-4s %6s %10s %10s %19s" group side count "worst flat" "worst view" "view - flat"]
+    set rows {}
     foreach {group direction patterns} $groups {
-      foreach side {max min} {
+      lappend rows $group {max min}
+    }
+    foreach reset $resets {
+      lappend rows $reset max
+    }
+    foreach {group sides} $rows {
+      foreach side $sides {
         if {![dict exists $worst [list $group $side]]} {
           fail "$corner: no timed $side path of $group to compare"
         }
         lassign [dict get $worst [list $group $side]] worst_flat worst_view low high compared
-        puts [format "handoff: %-9s %-4s %6d %10.2f %10.2f %8.2f to %7.2f" $group $side $compared $worst_flat \
+        puts [format "handoff: %-10s %-4s %6d %10.2f %10.2f %8.2f to %7.2f" $group $side $compared $worst_flat \
           $worst_view $low $high]
       }
     }
@@ -275,8 +357,8 @@ switch -- $step {
       fail "$corner: [llength $failures] port slacks of the view lie outside $optimism ps better and $pessimism ps\
         worse than flat timing"
     }
-    puts "PASS handoff: the $corner view times [llength $lines] ports within $optimism ps better and $pessimism ps\
-      worse than flat timing"
+    puts "PASS handoff: the $corner view times [llength $lines] ports and reset clocks within $optimism ps better\
+      and $pessimism ps worse than flat timing"
   }
 
   sdc {
