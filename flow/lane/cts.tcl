@@ -113,10 +113,15 @@ puts "Removed [llength $port_buffers] buffers between rx_clk and its mux"
 # Buffer the clock pins that meet logic, rx_clk and scan_clk at the scan mux, with one strong buffer each
 foreach port [bare_ports {}] {
   if {$port in $clock_ports} {
-    set_dont_touch [get_cells [[buffer_port $port $clock_port_buffer] getName]]
+    set cell [expr {$port eq "scan_clk" ? $scan_clk_buffer : $clock_port_buffer}]
+    set_dont_touch [get_cells [[buffer_port $port $cell] getName]]
     puts "Buffered clock pin $port"
   }
 }
+
+# Mark the scan_clk wire to the scan mux as a clock net
+# Functional mode holds scan_clk low, so the wire is otherwise priced as a signal, at about twice its routed delay.
+[output_net [$block findInst port_buffer_scan_clk]] setSigType CLOCK
 global_connect
 detailed_placement
 

@@ -49,6 +49,9 @@ set constant_ports {scan_en scan_mode}
 set port_buffer BUFx4_ASAP7_75t_R
 set clock_port_buffer BUFx12_ASAP7_75t_R
 
+# scan_clk's buffer drives the wire across the lane to the scan mux, so it takes the fastest flavor
+set scan_clk_buffer BUFx12_ASAP7_75t_SL
+
 # Routing
 set signal_layers M2-M6
 set clock_layers M4-M6
