@@ -68,7 +68,7 @@ Top-level ports
      - in, out
      - 35
      - ``scan_clk``
-     - west
+     - north (bits 0 to 31, above lane ``k`` for bits ``4k`` to ``4k+3``), west (bits 32 to 34)
      - scan chains; ``scan_out`` is low in functional mode
    * - ``adc_data0`` .. ``adc_data7``
      - in

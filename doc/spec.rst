@@ -557,7 +557,11 @@ its SRAM stands mirrored so that its pins face the lane. The north strip holds
 the estimator at the centre, the deskew controller and delay-matching control
 beside it, and the register file at the west end. ADC pins are on the south
 edge under their lane, corrected samples leave on the north edge over it, and
-clocks, resets, test and AXI4-Lite pins are on the west edge. The lanes route
+clocks, resets, test and AXI4-Lite pins are on the west edge. The scan ports
+of each lane's four chains (``scan_in[4k+j]``, ``scan_out[4k+j]``) stand on the
+north edge above the lane's own scan pins, at its west corner between the
+equalizer groups, and the top's three chains keep their ports on the west
+edge. The lanes route
 to M6 with their supply pins on M6, the top to M7 with its grid on M7 to M9.
 The outline is the lane row with its channels and margins plus the top's own
 cells at 52% starting utilization, at most 67,500 um2. The built die is

@@ -288,12 +288,17 @@ def check_pins(report, level, design, library):
                 wrong.append(f"{pin.name} on the {side} edge, not the {expected}")
             continue
         found = re.match(r"^(adc_data|adc_mark|eq_data|eq_valid)(\d+)", pin.name)
-        if not found:
+        chain = re.fullmatch(r"scan_(in|out)\[(\d+)\]", pin.name)
+        if chain and int(chain.group(2)) < 32:
+            expected = "north"
+            k = int(chain.group(2)) // 4
+        elif not found:
             if side != "west":
                 wrong.append(f"{pin.name} on the {side} edge, not the west")
             continue
-        expected = "south" if found.group(1).startswith("adc") else "north"
-        k = int(found.group(2))
+        else:
+            expected = "south" if found.group(1).startswith("adc") else "north"
+            k = int(found.group(2))
         centre = (rect[0] + rect[2]) / 2
         if side != expected:
             wrong.append(f"{pin.name} on the {side} edge, not the {expected}")

@@ -6,8 +6,15 @@ set scan_share 0.3
 # Clocks
 # Only scan_clk runs, and every clock mux selects it. Each lane's own mux also gives its rx_clk tree scan_clk
 # from the lane's scan_clk pin, which the lane's timing view, written for the functional mode, does not show.
-# So scan_clk also enters at every rx_clk port, in phase, and the lanes' rx_clk side is timed at the scan period
-create_clock -name scan_clk -period $scan_period [get_ports {scan_clk rx_clk*}]
+# So scan_clk also enters at every rx_clk port, in phase, and the lanes' rx_clk side is timed at the scan period.
+# A flat netlist shows the lanes' muxes, so there scan_clk reaches the receive trees through the lanes' scan_clk
+# pins as built, and the idle rx_clk ports are held low as the lane's own constraints hold its pin
+if {[info exists ::flat_netlist] && $::flat_netlist} {
+  create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+  set_case_analysis 0 [get_ports rx_clk*]
+} else {
+  create_clock -name scan_clk -period $scan_period [get_ports {scan_clk rx_clk*}]
+}
 
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

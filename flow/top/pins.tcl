@@ -3,15 +3,19 @@
 set vertical_pin_layer M5
 set horizontal_pin_layers {M4 M6}
 
-# Put the ADC and equalizer pins over their lane pins
+# Put the ADC, equalizer and lane chain pins over their lane pins
 # Each port goes on the south or north edge at the x of the lane pin on its net, so its wire runs straight
-# through the south margin or the strip
+# through the south margin or the strip. The lanes' chain ports stand above the lanes' scan pins, which sit at
+# each lane's west corner between the equalizer groups, so no chain wire runs along the strip
+proc lane_chain_port {name} {
+  expr {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction index] && $index < 32}
+}
 set aligned_pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[regexp {^adc_} $name]} {
     set edge_y 0.0
-  } elseif {[regexp {^eq_} $name]} {
+  } elseif {[regexp {^eq_} $name] || [lane_chain_port $name]} {
     set edge_y $die_height
   } else {
     continue
@@ -48,12 +52,10 @@ foreach bterm [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $west_names -region left:[join $strip_band -]
 
-# Put the scan ports on the west edge between the SRAM of lane 0 and the strip
-# The lanes' chain inputs are timed in functional mode within 30% of the period at both levels, and from below
-# the SRAM the wire to lane 7 missed by 10 ps, so the ports stand as close to the strip as the SRAM lets them
+# Put the top's own chain ports on the west edge between the SRAM of lane 0 and the strip
 set scan_names {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]] && ![lane_chain_port [$bterm getName]]} {
     lappend scan_names [$bterm getName]
   }
 }
@@ -71,7 +73,7 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   if {[regexp {^adc_} $name]} {
     set expected south
-  } elseif {[regexp {^eq_} $name]} {
+  } elseif {[regexp {^eq_} $name] || [lane_chain_port $name]} {
     set expected north
   } else {
     set expected west
