@@ -41,7 +41,7 @@ help-checks:
 	@echo "make check-idle-power-lane the same for the lane alone, over its own windows"
 
 checks: check-floorplan-lane check-floorplan-top check-utilization check-slvt check-scan-lane check-scan-top \
-  check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power
+  check-scan-enable-lane check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power
 
 # Floorplan and scan targets
 LANE_FLOORPLAN_ARGS = --synth $(LANE_DIR)/1_synth.v --lef $(KIT_LEFS) --flow $(wildcard flow/lane/*.tcl)
@@ -77,6 +77,10 @@ check-scan-top: $(CHECKS_DIR)/pjc_top/$(TOP_FINAL).v $(CHECKS_DIR)/pjc_lane/$(LA
 	  --top pjc_top --models $(CELL_MODELS) $(abspath $(SRAM_MODEL)) --simulator "$(SCAN_SIM)" --work $(CHECKS_DIR)/scan_top \
 	  --shift-clocks scan_clk --chains 35
 
+# Scan enable of every scan flop of the lane, the proof behind its shift constraints' cut to the D pins
+check-scan-enable-lane: $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).v scripts/scan_enable.py
+	@$(PYTHON) scripts/scan_enable.py --netlist $< --top pjc_lane --liberty $(LANE_LIBERTY)
+
 # Netlist and parasitics of a lane stage: extracted when routed, estimated from placement before
 $(CHECKS_DIR)/pjc_lane/%.spef: $(LANE_DIR)/%.odb scripts/parasitics.tcl
 	@mkdir -p $(@D)
@@ -98,7 +102,7 @@ TIMING_CORNERS ?= slow typ fast
 define timing_corners
 	@status=0; for corner in $(TIMING_CORNERS); do \
 	  $(1) CORNER=$$corner $(STA) -no_splash -exit $(2) > $(3).$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|split|$(4)|Error)' $(3).$$corner.log; \
+	  grep -E '^(PASS|FAIL|split|target|$(4)|Error)' $(3).$$corner.log; \
 	  tail -n 1 $(3).$$corner.log | grep -q "^$(4) $$corner: [0-9]* passed, 0 failed$$" || status=1; \
 	done; exit $$status
 endef
@@ -129,8 +133,10 @@ TOP_TIMING_ENV = NETLIST="$(CHECKS_DIR)/pjc_top/$(TOP_FINAL).v $(CHECKS_DIR)/pjc
 check-gray-top: $(TOP_TIMING_INPUTS) scripts/gray_bus.tcl
 	$(call timing_corners,$(TOP_TIMING_ENV) CLOCKS=$(GRAY_CLOCKS),scripts/gray_bus.tcl,$(CHECKS_DIR)/pjc_top/$(TOP_FINAL).gray,gray_bus)
 
-check-clocks-top: $(TOP_TIMING_INPUTS) scripts/clock_tree.tcl
+check-clocks-top: $(TOP_TIMING_INPUTS) scripts/clock_tree.tcl scripts/clock_shift.tcl constraints/pjc_lane/scan_shift.sdc
 	$(call timing_corners,$(TOP_TIMING_ENV),scripts/clock_tree.tcl,$(CHECKS_DIR)/pjc_top/$(TOP_FINAL).clocks,clock_tree)
+	$(call timing_corners,$(TOP_TIMING_ENV) SDC=constraints/pjc_top/scan_shift.sdc \
+	  LANE_SHIFT_SDC=constraints/pjc_lane/scan_shift.sdc,scripts/clock_shift.tcl,$(CHECKS_DIR)/pjc_top/$(TOP_FINAL).shift,clock_shift)
 
 # Idle power
 # The bench's runs are simulated on the final netlists with the kit's cell models, each dumping the activity

@@ -4,6 +4,8 @@ source scripts/load_design.tcl
 
 set core_insertion_limit 600.0
 set core_skew_limit 100.0
+set core_insertion_target 540.0
+set core_skew_target 60.0
 set lane_skew_limit 80.0
 set rx_insertion_limit 250.0
 set rx_skew_limit 80.0
@@ -70,6 +72,15 @@ if {![dict size $core]} {
   if {$lanes ne ""} {
     judge [expr {[spread $latencies] <= $core_skew_limit}] [format \
       "core_clk skew across the hierarchy: %.0f ps (limit %.0f)" [spread $latencies] $core_skew_limit]
+  }
+
+  # Print the release's working targets, which sit inside the limits and fail nothing
+  set worst [tcl::mathfunc::max {*}$latencies]
+  puts [format "target: core_clk insertion %.0f ps, %s the working target of %.0f ps" $worst \
+    [expr {$worst <= $core_insertion_target ? "within" : "over"}] $core_insertion_target]
+  if {$lanes ne ""} {
+    puts [format "target: core_clk skew %.0f ps, %s the working target of %.0f ps" [spread $latencies] \
+      [expr {[spread $latencies] <= $core_skew_target ? "within" : "over"}] $core_skew_target]
   }
 }
 foreach lane [expr {$lanes eq "" ? [list ""] : $lanes}] {
