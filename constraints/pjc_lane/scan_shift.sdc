@@ -17,10 +17,12 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Shift budget at the lane pins
-# The receive tree starts at the scan_clk pin on the north edge and reaches the scan mux on the south edge, so the
-# top must bring scan_clk to the core_clk pin 40 ps after the scan_clk pin, within 15 ps at every corner.
-set shift_lead 40
-set shift_tolerance 15
+# The receive tree starts at the scan_clk pin on the north edge and reaches the scan mux on the south edge, so it
+# trails the core tree by about 40 ps. The top brings scan_clk to the core_clk pin through its clock mux and the
+# mux's buffer, which its scan_clk trunk does not pass, so the core_clk pin comes 45 ps after the scan_clk pin,
+# within 25 ps at every corner, from the corners' scaling and the routes of the two trunks.
+set shift_lead 45
+set shift_tolerance 25
 set_clock_latency -source $shift_lead [get_clocks scan_clk]
 foreach {from to} {scan_clk scan_rx_clk scan_rx_clk scan_clk} {
   set_clock_uncertainty -from [get_clocks $from] -to [get_clocks $to] -setup [expr {27 + $shift_tolerance}]

@@ -237,14 +237,6 @@ proc tap_chain {iterm} {
   list [expr {$x / 1000.0 - 5.0}] [expr {$y / 1000.0}]
 }
 
-# Delay the scan trunk by one delay cell at its root
-# The lane trunk passes the mux and its buffer, which the scan trunk does not, so the scan trunk leads by about
-# 70 ps at the slow corner and 48 ps at the fast one (run record r10). One delay cell takes about 25 and 15 ps of
-# that, which leaves the lead inside the lanes' shift budget of 40 ps within 15 ps at both corners, as make
-# check-clocks-top judges
-insert_delays [[$block findInst scan_trunk_1] findITerm A] 1 $delay_buffer [root_chain 4] $root_chain_step \
-  scan_delay
-
 # Bring every tap of the other trunks to its trunk's latest tap, then the trunk to the target
 foreach name {register estimator sram} {
   set taps [dict get $tap_groups $name]

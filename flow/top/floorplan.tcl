@@ -60,7 +60,10 @@ set core_margin [expr {4 * $row_height}]
 set south_rows 8
 set east_margin 6.0
 set halo 0.54
-set strip_floor 20.0
+set strip_floor 15.0
+if {[info exists ::env(STRIP_FLOOR)]} {
+  set strip_floor $::env(STRIP_FLOOR)
+}
 
 # Lay out the lane row
 # The pitch is the largest on the x step that keeps each channel within 12 um
@@ -75,10 +78,10 @@ set core_right [expr {$core_margin + $core_width}]
 
 # Size the north strip
 # The strip holds all of the top's logic, since the channels are kept for buffers. At 52% it would need only a
-# few um, but it also carries every wire along the row. With the chained tone sum, strips of 13.2 and 14.6 um
-# failed the routability check after placement. At 15.4 um the layout routed and met setup and hold, but the
-# routed clock trees of the top's registers came out about 100 ps later than the tree builder's estimate, which
-# broke the 600 ps insertion cap. At 20 um the trees keep within it, so the strip is at least 20 um
+# few um, but it also carries every wire along the row. With the lanes' chain ports on the north edge and the
+# designed clock trunks, an 11 um strip overflowed at global routing, and 13 um routed but its trees came out
+# with 102 to 121 ps of skew, because their balance on global routes no longer matched the extracted wires.
+# At 15 um the layout routes and meets every clock limit, so the strip is at least 15 um
 set strip_height [expr {$cell_area / $utilization / $core_width + $halo}]
 set strip_derived $strip_height
 if {$strip_height < $strip_floor} {
