@@ -18,9 +18,9 @@ STRAP_FIRST = {"VDD": 13.33, "VSS": 7.08}
 
 
 def sites(die, shift):
-    # Yield each whole pad's centre and rail, with the array moved by shift pitches
-    x0 = FIRST_SITE[0] + shift * PITCH
-    y0 = FIRST_SITE[1] + shift * PITCH
+    # Yield each whole pad's centre and rail, with the array moved by shift pitches in x and y
+    x0 = FIRST_SITE[0] + shift[0] * PITCH
+    y0 = FIRST_SITE[1] + shift[1] * PITCH
     while x0 - PITCH - PAD / 2 >= 0:
         x0 -= PITCH
     while y0 - PITCH - PAD / 2 >= 0:
@@ -72,13 +72,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--shift", type=float, default=0.0, help="move the array by this many pitches in x and y")
+    parser.add_argument("--shift-x", type=float, help="move it by this many pitches in x instead")
+    parser.add_argument("--shift-y", type=float, help="move it by this many pitches in y instead")
     parser.add_argument("--toml", help="sign-off configuration whose sources lines are replaced")
     parser.add_argument("--out", help="where to write that configuration (default: in place)")
     args = parser.parse_args()
+    shift = (args.shift if args.shift_x is None else args.shift_x, args.shift if args.shift_y is None else args.shift_y)
 
-    points = feed_points(args.die, args.shift)
+    points = feed_points(args.die, shift)
     sites_count = {rail: len(points[rail]) // FEED_POINTS for rail in points}
-    print(f"bump_map: {len(list(sites(args.die, args.shift)))} sites, feed points VDD {len(points['VDD'])}, "
+    print(f"bump_map: {len(list(sites(args.die, shift)))} sites, feed points VDD {len(points['VDD'])}, "
           f"VSS {len(points['VSS'])}", file=sys.stderr)
     if not points["VDD"] or not points["VSS"]:
         raise SystemExit("bump_map: a rail has no bump on the die")
