@@ -41,7 +41,7 @@ help-checks:
 	@echo "make check-idle-power-lane the same for the lane alone, over its own windows"
 
 checks: check-floorplan-lane check-floorplan-top check-utilization check-slvt check-scan-lane check-scan-top \
-  check-scan-enable-lane check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power
+  check-scan-enable-lane check-hold-cells-lane check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power
 
 # Floorplan and scan targets
 LANE_FLOORPLAN_ARGS = --synth $(LANE_DIR)/1_synth.v --lef $(KIT_LEFS) --flow $(wildcard flow/lane/*.tcl)
@@ -80,6 +80,25 @@ check-scan-top: $(CHECKS_DIR)/pjc_top/$(TOP_FINAL).v $(CHECKS_DIR)/pjc_lane/$(LA
 # Scan enable of every scan flop of the lane, the proof behind its shift constraints' cut to the D pins
 check-scan-enable-lane: $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).v scripts/scan_enable.py
 	@$(PYTHON) scripts/scan_enable.py --netlist $< --top pjc_lane --liberty $(LANE_LIBERTY)
+
+# Hold cells that scan shift alone needs in the lane: the clock tree's repair with both modes against the
+# functional mode alone, from the same database
+SHIFT_HOLD_LIMIT := 150
+check-hold-cells-lane: $(LANE_DIR)/4_1_cts.odb flow/lane/hold_count.tcl $(LANE_SDC)
+	@mkdir -p $(CHECKS_DIR)/hold_count
+	@status=0; for modes in func both; do \
+	  RESULTS_DIR=$(LANE_DIR) REPORTS_DIR=$(CHECKS_DIR)/hold_count MODES=$$modes $(LAYPNR) -threads $(THREADS) \
+	    -no_splash -exit flow/lane/hold_count.tcl > $(CHECKS_DIR)/hold_count/$$modes.log 2>&1 || status=1; \
+	done; \
+	func=$$(sed -n 's/^hold_count func: \([0-9]*\) hold cells$$/\1/p' $(CHECKS_DIR)/hold_count/func.log); \
+	both=$$(sed -n 's/^hold_count both: \([0-9]*\) hold cells$$/\1/p' $(CHECKS_DIR)/hold_count/both.log); \
+	if [ $$status != 0 ] || [ -z "$$func" ] || [ -z "$$both" ]; then \
+	  echo "FAIL hold cells: the repair did not finish, logs in $(CHECKS_DIR)/hold_count"; exit 1; \
+	fi; \
+	shift=$$((both - func)); \
+	if [ $$shift -le $(SHIFT_HOLD_LIMIT) ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "$$verdict hold cells: functional mode $$func, both modes $$both, scan shift alone $$shift (limit $(SHIFT_HOLD_LIMIT))"; \
+	[ $$verdict = PASS ]
 
 # Netlist and parasitics of a lane stage: extracted when routed, estimated from placement before
 $(CHECKS_DIR)/pjc_lane/%.spef: $(LANE_DIR)/%.odb scripts/parasitics.tcl
