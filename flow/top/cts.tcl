@@ -267,6 +267,42 @@ foreach name {register estimator sram} {
     [lindex $result 0] $name [lindex $result 1] [lindex $result 2]]
 }
 
+# Bring the heads of the top's two core_clk chains together
+# Their scan_in ports are the top's only core_clk ports with a functional budget, and the sign-off holds such
+# registers within 5% of the period of their mean. They stand in different taps' trees, so the earlier one gets
+# delay cells ahead of its clock pin
+set heads {}
+foreach port {scan_in[32] scan_in[33]} {
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [output_net $inst]
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend heads [$inst findITerm CLK]
+      }
+    }
+  }
+}
+if {[llength $heads] != 2} {
+  error "cts: found [llength $heads] heads of the top's core_clk chains, not 2"
+}
+set head_pins [lmap iterm $heads { get_pins "[[$iterm getInst] getName]/CLK" }]
+proc head_gap {corner} {
+  lassign [lmap pin $::head_pins { mean_of [pin_arrivals core_clk $corner $pin] }] first second
+  expr {$first - $second}
+}
+set early [expr {[head_gap slow] > 0 ? 1 : 0}]
+set ::head_sign [expr {$early ? 1 : -1}]
+set result [delay_until_closed [lindex $heads $early] {corner {
+  expr {$::head_sign * [head_gap $corner]}
+}} $delay_buffer $delay_step [tap_chain [lindex $heads $early]] {-5.0 0.0} head_delay]
+puts [format "cts: %d delay buffers ahead of %s, the heads %.1f ps (slow) and %.1f ps (fast) apart" \
+  [lindex $result 0] [[[lindex $heads $early] getInst] getName] [lindex $result 1] [lindex $result 2]]
+
 # Delay the register tree to meet the core tree at the register file
 # axi_clk is timed against core_clk in one period, and its small tree comes about 280 ps ahead of the core tree's
 # flops there. A chain of the same buffers after the axi_clk mux, ahead of all its loads, closes the gap
@@ -285,7 +321,7 @@ check_placement -verbose
 # Keep the trunks and their delay cells as built
 set kept_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(lane|scan|register|estimator|sram)_(trunk_|tap|delay|balance)|^core_clock_root} [$inst getName]]} {
+  if {[regexp {^(lane|scan|register|estimator|sram|head)_(trunk_|tap|delay|balance)|^core_clock_root} [$inst getName]]} {
     lappend kept_cells [$inst getName]
   }
 }
