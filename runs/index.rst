@@ -169,3 +169,53 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 2,640.1 (top), 3,576.3 (lane)
+   * - :doc:`r10_trunk`
+     - top
+     - ``e710577``
+     - designed trunks, routed at 20.2 um (t1, t2)
+     - +5.8, +34.5
+     - 0
+     - +9.0, +7.0
+     - 0
+     - 0
+     - 2,717.9, 2,576.1
+   * - :doc:`r10_trunk`
+     - lane
+     - ``bb6ad4b``
+     - shift budget, routed and signed off
+     - +44.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     -
+   * - :doc:`r11_strip`
+     - top
+     - ``1d34605``
+     - strip of 11 um, placement
+     - -103.8
+     - -4,331.1
+     - +9.9
+     - 1,038
+     -
+     - 2,345.7
+   * - :doc:`r11_strip`
+     - top
+     - ``1d34605``
+     - strips of 13, 15 and 20.2 um, routed (t6, t8, t9)
+     - +30.9, +56.4, +31.0
+     - 0
+     - +14.2, +10.9, +12.4
+     - 0
+     - 0
+     - 2,810.1, 2,910.1, 2,628.7
+   * - :doc:`r13_grid`
+     - top
+     - ``7096059``
+     - grid for the shifted bump array, on the 20.2 um layout
+     - +30.7
+     - 0
+     - +13.0
+     - 0
+     - 0
+     -
