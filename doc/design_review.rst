@@ -6,7 +6,9 @@ requirements and the plan. The late changes to the top's power grid and clock
 budget were reviewed in the same way, and gave findings R3-1 to R3-5. The
 top's changed floorplan (logic in the channels, the chained tone sum, the
 outline) was reviewed on its placed and routed attempts, and gave findings
-R4-1 to R4-9. Each
+R4-1 to R4-9. The top's changed clock plan for release 1.1 was reviewed in the
+same way, first on its budgets (DR-15 to DR-19) and then on concrete cases,
+and gave findings R5-1 to R5-13. Each
 finding below was worked through as a concrete case. The table gives the failing case, its severity, the fix now in
 :doc:`spec`, and the test or run that covers it. Bench runs are named by their
 plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
@@ -284,4 +286,264 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - The specification gave the die as at most 67,500 um2.
      - The specification gives the outline and the built die apart.
      - Read in the specification.
-
+   * - DR-15
+     - medium
+     - The first budget of 520 ps leaned on an earlier layout that read about
+       515 ps. That layout had 90 ps of skew, so it was early because it was
+       unbalanced, and no layout had reached 520 ps with 60 ps of skew. Lane
+       7's pin, about 450 um from the mux, would have had to be reached in 323
+       ps with the derate (0.68 ps/um), while the ``rx_clk7`` chain read 221 ps
+       on extracted wires and 337 ps on global routes.
+     - The target is 540 ps with 60 ps of skew, and the trunk's delay per
+       micron is measured on the extracted wires of a trial chain before the
+       insertion is derived in :doc:`floorplan`, section "Clock trees".
+     - Trial trunk timed on extracted wires (run record r10); ``make
+       check-clocks-top`` at SS, TT and FF (run record r12).
+   * - DR-16
+     - high
+     - The strip was to be chosen at global route, where the tree builder had
+       put the top's registers at 502 to 528 ps that read 580 to 627 ps once
+       extracted (run record r07). That gap is larger than the 60 to 80 ps kept
+       in hand, so a strip chosen there can break the 600 ps cap.
+     - Routability is judged at global route. Among the two or three smallest
+       strips that pass, the choice is made on their extracted clock figures,
+       or the trunks are routed before the signal nets.
+     - Extracted clock figures of each candidate strip, run record r11.
+   * - DR-17
+     - high
+     - In scan shift the offset between a lane's two trees is set by the top.
+       core_clk reached the lane pins through the core tree at 361 to 384 ps,
+       and scan_clk through its repeater chain, tens of ps after the port at
+       lane 0 and a few hundred at lane 7. The lane's shift constraints put
+       both pins in phase, so its hold padding fits no lane position, and at
+       lane 0 the receive tree is early, not late as the lane's pages state.
+     - The offset becomes a lane boundary budget in the lane's shift
+       constraints, delivered by the top at every lane position without a
+       change of lane ports, and ``make check-clocks-top`` prints it in scan
+       shift.
+     - Lane sign-off in ``scan_shift`` at SS and FF; ``make top-flat-timing``
+       in ``scan_shift`` at SS and FF.
+   * - DR-18
+     - medium
+     - The plan named the scan shift simulation as the guard of shift hold. It
+       runs without delays on one set of cell models, so it passes with every
+       hold cell removed.
+     - Shift hold is judged by sign-off timing and flat timing in
+       ``scan_shift`` at SS and FF. The simulation checks connectivity only.
+     - As DR-17; ``make check-scan-top`` for the chains' connectivity.
+   * - DR-19
+     - low
+     - With the bump array shifted by half a pitch the drop peaks at SRAM 0 in
+       channel 0, where M8 is at its widest strap, M9 is the block's supply pin
+       pattern and SRAM 0 spans lane 0's west M6 pin band. A plan to strengthen
+       the grid there names no free layer.
+     - The plan names the levers (more via cuts, M7 over the SRAM clear of the
+       pin band) and treats a change of M9 as an interface change.
+     - Top sign-off ``ir`` with the stated map (run record r12); the
+       shifted-array analysis (run record r13).
+   * - R5-1
+     - high
+     - The insertion sum in :doc:`floorplan`, section "Clock trees" (about 500
+       ps at SS) takes the trunk at 0.43 ps/um from a chain routed alone, 80 um
+       apart and at double width. The first trial layout of the trunk flow,
+       routed and extracted on the 20.2 um strip, reached the lanes' core_clk
+       pins at 349 to 356 ps at SS instead of about 300 ps, so the trunk took
+       about 275 ps and not 215 ps. Its buffers stood up to 120 um apart, three
+       stages of each trunk drive two branches, and its trunk nets were routed
+       at the default width and on M1 to M7 (R5-2). Behind the trunks the top's
+       registers came at 546 to 656 ps at SS (register file 608 to 614 ps),
+       against 506 to 538 ps in release 1.0 on the same measure. That is over
+       the requirement's 600 ps and the 540 ps target, and against the lanes'
+       flops at about 530 to 550 ps it is about 125 ps of skew across the
+       hierarchy, where 100 ps is allowed.
+     - The trunk was derived again from trunks built as the stage builds them
+       and routed in the strip (run record r10): five stages of SLVT
+       ``BUFx16f`` at most 120 um apart, balanced on global routes priced at
+       the extracted wires' values. Balancing on extracted wires in the routed
+       ECO was not built.
+     - ``make check-clocks-top`` at SS, TT and FF; run records r10 to r12.
+   * - R5-2
+     - medium
+     - The trunks are to have double width and spacing on M6 and M7. The kit
+       allows only the widths 0.032, 0.16, 0.288, 0.416 and 0.544 um on these
+       layers, and the sign-off deck flags an M6 wire whose width is an even
+       multiple of the minimum (M6.W.3). In the routed layouts every segment of
+       every net under the trunk rule is drawn at the default width (TAPER),
+       1,815 segments in release 1.0 and 2,862 in the trial, so the rule had no
+       effect and the trial chain's figures describe a wire that is not built.
+     - The rule keeps the minimum width and asks for double spacing. The router
+       still draws the trunks at the default width, which the floorplan page
+       states.
+     - Sign-off ``drc``, run record r12.
+   * - R5-3
+     - high
+     - The root gates stand beside the mux, where their clock pins see the edge
+       about 80 ps after the port, while their enables (``cfg_enable``,
+       ``cfg_clear`` and the core reset) are launched by registers on the
+       register trunk, which the balance puts behind a whole trunk and its
+       local tree. In the trial the enable from ``core_reset_pipe[1]``, clocked
+       at 682.9 ps, reached ``u_ram_gate`` (clock at 78.9 ps, setup 54.6 ps,
+       reconvergence credit 18.5 ps) with 5.75 ps of slack at SS, and
+       ``u_est_gate`` with 6.83 ps. These are the worst paths of the top after
+       repair had put SLVT inverters of x8 and x11 on them, so any growth of
+       the register trunk makes them fail.
+     - The estimator's and SRAMs' delay cells stand ahead of their gates, so a
+       gate's clock comes later by its chain and its enable keeps that much
+       more of the cycle. One gate per tree stays, with its instance name. The
+       root span was not shared.
+     - Top sign-off ``slack`` at SS, run record r12.
+   * - R5-4
+     - high
+     - The lane's shift constraints still clock both pins in phase, and the
+       section "Lane shift budget" that the plan refers to does not exist, so
+       the lane has no budget to close hold against. In the release 1.0 lane,
+       from one edge at both pins, the first flop of the receive side's control
+       synchronizer is clocked 271 ps after the scan_clk pin at SS and 160 ps
+       at FF, and the core-side flop that feeds it 177 ps and 94 ps after the
+       core_clk pin. The receive tree thus trails by 94 ps at SS and 66 ps at
+       FF. The trunk stage as drafted builds a lead of 60 ps at SS and 38 ps at
+       FF. The two trunks share only the port buffer, so with the 5% derates on
+       about 330 ps and 275 ps of unshared path (trial, SS) a hold check sees
+       the lead move by about 30 ps at SS and 20 ps at FF. One source latency,
+       the same at both corners, is then off by at least 22 ps at one of them,
+       and the lead that the lane must close against spans about 15 to 90 ps.
+     - The lane's shift constraints give each pin a clock of its own, with the
+       offset as a source latency of 45 ps and its tolerance of 25 ps as
+       uncertainty between the two clocks at every corner, around the lead that
+       the top builds (run record r11). ``make check-clocks-top`` judges every
+       lane's offset at SS, TT and FF.
+     - Lane sign-off in ``scan_shift``; ``make top-flat-timing`` in
+       ``scan_shift``; ``make check-clocks-top``; run record r12.
+   * - R5-5
+     - low
+     - The sum counts the port buffer and mux (about 35 ps) and a lead of about
+       50 ps apart, but the lead is the delay of the mux and the root buffer
+       that the scan trunk does not pass. In the trial it came out at 58 ps at
+       SS with no delay cell added. Any lead beyond that is built ahead of the
+       lane trunk and so is paid in functional mode as well, where it serves
+       nothing.
+     - Taken: the lead is the mux and its buffer alone, with no delay cell on
+       either trunk, so functional mode pays nothing for it.
+     - ``make check-clocks-top``, run record r12.
+   * - R5-6
+     - medium
+     - The five trunks part at the mux, so a path between trunks shares only
+       the port buffer and the mux, and a path between neighbouring taps shares
+       its trunk only up to their split. With the 5% derates the credit for a
+       shared clock path is about a tenth of its delay. In release 1.0 the
+       estimator's worst setup path (34.5 ps at SS) carried 68.5 ps of credit,
+       and its worst hold paths at FF (22 ps) 45 to 47 ps. In the trial the
+       lanes' ``ps_i`` and ``ps_q`` into the chained sum kept 10.8 ps of credit
+       at FF and met hold by 9.9 ps only after repair. At SS the chained sum
+       kept 53.8 ps (step 5 to step 4) and 73.7 ps (step 3 to the ``S``
+       register) of credit, against 81.7 ps on the tracking loop inside one
+       tap. Taps 3 and 4 part at the middle node, which stands under the
+       estimator's core, so a path across the centre keeps credit for the root
+       span only, about 30 ps at SS.
+     - Not changed in release 1.1: the trunks part at the root. The lost credit
+       is left to the sign-off's timing.
+     - Top sign-off ``slack`` at SS and FF; ``make top-flat-timing``; run
+       record r12.
+   * - R5-7
+     - medium
+     - The trunks are balanced to the lanes' pins plus the lane's latest
+       internal insertion, so that the lanes' inputs with a 0 ps minimum are
+       never launched early. The same target makes the top capture the lanes'
+       outputs with a 0 ps minimum (``ps_i``, ``ps_q``, ``mark_seen``,
+       ``eb_status``) later than the lane's mean that their budgets count from,
+       by at least half the lane's own spread (its SS view gives 152.6 to 178.4
+       ps) and in the trial by about 25 ps (estimator) to 70 ps (register file)
+       at SS. Launches from the register trunk, which reached 656 ps, come up
+       to about 110 ps after the lanes' mean, more than the 50 ps clock offset
+       in the lanes' 300 ps input budgets. The hand-off view counts the
+       core_clk budgets from a top register and flat timing from a lane
+       register, so the equalizer ports can read tens of ps apart in the two,
+       where ``make handoff-check`` allows 5 ps better in the view.
+     - The present target is kept: every trunk is balanced to the lanes' pins
+       plus the lane's latest internal insertion.
+     - ``make handoff-check``; ``make top-flat-timing`` (hold at FF); run
+       record r12.
+   * - R5-8
+     - medium
+     - Along the strip the top's signals run horizontally on M2, M4 and M6
+       only, and the wrap nets must use M6 there. In the trial up to 183 nets
+       cross a cut of the strip on M6 (167 in release 1.0), of about 290 free
+       M6 tracks in the 20.2 um strip with its two M6 strap pairs. The five
+       trunk rows as drafted stand at y = 133.7 to 136.9 um, in the band of
+       about 50 M6 tracks between the lanes' north edge and the first strap
+       pair at 136.2 um, where the nets from the lanes' north pins enter the
+       strip. Ten trunk wires at a cut, at double width and spacing, would take
+       about 30 of them. At 15.4 um (about 220 free tracks) that load fills M6
+       past 90%, and at 12 um (about 175) the present M6 load alone does not
+       fit, so the strip cannot shrink to 12 to 16 um with the wraps and the
+       trunks on M6.
+     - The strip was chosen by layouts at 11, 13, 15 and 20.2 um with the
+       trunks in them and the lanes' chain ports moved north (run record r11):
+       11 um overflowed, 13 um routed with 121 ps of skew, and 15 um met every
+       clock limit.
+     - Run record r11; ``make check-floorplan-top``.
+   * - R5-9
+     - medium
+     - The plan holds that the SLVT delay chains scale from SS to FF as the
+       trunks do. In the kit's Liberty an SLVT buffer falls to about 0.61 of
+       its SS delay at FF, the RVT buffers of the lane's tree to about 0.53,
+       and the trial chain of the trunk to 0.66. A chain that stands in for the
+       lane's tree, or for the axi_clk tree against the core trunk, leaves a
+       different residual at each corner. In both trials the axi_clk chain left
+       the register file's axi_clk flops 28 and 41 ps later than its core_clk
+       flops at SS, and 21 and 20 ps earlier at FF. In one trial the register
+       trunk's chain overshot its target by 40 ps at SS and 23 ps at FF, and
+       after routing the register file's core_clk flops came 47 ps (SS) and 73
+       ps (FF) after its axi_clk flops.
+     - Not changed: the chains stay SLVT. ``make check-clocks-top`` reports the
+       skew at SS, TT and FF, and sign-off times the paths between the trees.
+     - ``make check-clocks-top`` at SS, TT and FF; sign-off ``slack``; run
+       record r12.
+   * - R5-10
+     - low
+     - The SRAM trunk is to drive the delay-matching registers near each tap,
+       but only the eight SRAMs (16 clock pins) run on the clock behind
+       ``u_ram_gate``. The delay-matching control runs on the ungated core
+       clock and stands in the centre 30 um. Hung on the gated trunk it would
+       stop while the canceller is idle, which changes what the design does.
+     - As built: the SRAM trunk drives the SRAMs' clock pins only, and the
+       delay-matching control stays on the register trunk. The floorplan page's
+       table says so.
+     - Sign-off ``equiv``; ``pjc_tb +test=idle``.
+   * - R5-11
+     - low
+     - The gate watchers reach ``u_est_gate.u_icg`` and ``u_ram_gate.u_icg`` by
+       their place in the RTL and are added to RTL bench runs only. Moving the
+       gates changes nothing that they see, so they do not cover what the trunk
+       stage does to the netlist, which swaps both gates' cells and moves every
+       clock pin behind them to a tap net. A gate cloned for a trunk, or a
+       register moved to a tap of another trunk, would pass every RTL run.
+     - One cell per root gate stays under its instance name. An idle check of
+       the final netlists behind each gate was not added, which stands as a
+       weakness.
+     - Sign-off ``equiv``; ``make check-idle-power``.
+   * - R5-12
+     - low
+     - The integration notes ask the chip to balance the equalizer's tree to
+       526 ps at SS, 409 ps at TT and 343 ps at FF, and give 588 ps as the
+       furthest flop. The trunks move all of these (the trial's top register
+       groups averaged 566 to 612 ps at SS), so a chip balanced to release 1.0
+       would be off by tens of ps at each corner.
+     - The balance figures and the furthest flop are restated in
+       :doc:`integration` from the release 1.1 layout.
+     - ``make check-clocks-top`` at SS, TT and FF, run record r12.
+   * - R5-13
+     - low
+     - Outside flat timing the top's shift constraints still clock every
+       ``rx_clk`` port with scan_clk in phase, so the top's own sign-off times
+       each lane's receive-side chain ports (``scan_in[4k+2]``,
+       ``scan_in[4k+3]`` and their outputs) from the ``rx_clk`` route, which
+       reaches the lanes 27 ps (lane 0) to 214 ps (lane 7) after the port at
+       SS. In shift these chains are clocked from the scan trunk, about 300 ps
+       or more after the port, so that sign-off's hold figures for them hold
+       for no real case. Only flat timing, which now holds the ``rx_clk`` ports
+       low, sees the real one.
+     - :doc:`integration` says that the view-based shift figures of the
+       receive-side chain ports are not the block's, and flat timing judges
+       them.
+     - ``make top-flat-timing`` in ``scan_shift``, run record r12.
