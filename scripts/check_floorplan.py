@@ -385,15 +385,19 @@ def gated_by_scan_mode(netlist, inst, through):
         return False
     other = [p for p in macro.pins if macro.pins[p].direction == "INPUT" and p != through]
     net = netlist.pin_net.get((inst, other[0])) if len(other) == 1 else None
-    for _ in range(16):
+    inverted = False
+    for _ in range(32):
         if net is None:
             return False
         driver = netlist.driver(net)
         if driver is None:
             return False
         if driver[0] == "PIN":
-            return driver[1] == "scan_mode"
-        if not netlist.master(driver[0]).name.startswith(("BUF", "HB")):
+            return driver[1] == "scan_mode" and not inverted
+        name = netlist.master(driver[0]).name
+        if name.startswith(("INV", "CKINV")):
+            inverted = not inverted
+        elif not name.startswith(("BUF", "HB")):
             return False
         net = netlist.pin_net.get((driver[0], "A"))
     return False
