@@ -203,8 +203,13 @@ middle of the lane and back.
 The builder balances each tree over its gated and ungated flops, with
 clusters of at most 24 flops within 20 um and clock wires priced as M5. It
 puts buffers between the ``rx_clk`` pin and the mux, which is a micron away,
-and the flow takes them out again. Each clock pin that meets logic (``rx_clk``
-and ``scan_clk`` at the mux) then gets one ``BUFx12_ASAP7_75t_R`` at the pin.
+and the flow takes them out again. Each clock pin that meets logic then gets one strong buffer at the pin,
+``BUFx12_ASAP7_75t_R`` for ``rx_clk`` and ``BUFx12_ASAP7_75t_SL`` for
+``scan_clk``. The ``scan_clk`` buffer drives the whole 145 um from the north
+edge down to the mux, so its faster flavor brings the receive tree about
+15 ps forward in shift at SS. Its wire is marked as a clock net, because
+functional mode holds ``scan_clk`` low and the estimates before routing
+would otherwise price it as a signal wire at about twice its routed delay.
 ``scan_en`` reaches its 5,073 scan flops through the buffer tree that repair
 builds after placement.
 
@@ -269,13 +274,46 @@ global route. Hold is padded 10 ps past zero at both corners and in both
 modes, because hold inside the lane reads 4 to 6 ps worse in flat timing at
 the top.
 
-Scan shift needs hold cells that the functional mode does not. In shift the
-receive tree is fed from the ``scan_clk`` pin on the north edge, across the
-whole lane to the mux, so it comes later than the core tree. Paths from the
-core tree into the receive tree, the read pointer and the control flags into
-their synchronizers among them, and the ADC inputs, whose minimum delay counts
-from the mean of both trees, are padded for that. About 1,450 hold cells
-stand in the final lane, 7% of its cells.
+In scan shift the two trees start at different pins. The core tree starts
+at ``core_clk``, which the top's clock mux feeds with ``scan_clk``, and the
+receive tree at ``scan_clk`` on the north edge, from where the clock crosses
+the lane to the mux on the south edge. The receive tree therefore reaches
+its flops about 40 ps after the core tree, and the top makes up for that
+with the shift budget below. Paths between the trees then see only the
+budget's tolerance. The hold checks that the Liberty keeps on the D pin of
+every scan flop are dropped in shift on the flops behind the functional data
+ports, because a scan flop stores SI and never D while ``scan_en`` is 1.
+``scripts/scan_enable.py`` proves on the final netlist that every scan flop
+behaves so and that its SE follows ``scan_en`` without inversion
+(``make check-scan-enable-lane``). The hold
+cells that shift alone needs are then those on the first stages of the
+pointer and flag synchronizers, whose inputs come from the other tree.
+
+.. list-table:: Hold cells of the clock-tree repair, from the same tree (run record r10)
+   :header-rows: 1
+
+   * - Repair
+     - Before the budget
+     - With the budget
+   * - functional mode alone
+     - 519
+     - 519
+   * - both modes
+     - 1,131
+     - 556
+   * - needed by scan shift alone
+     - 612
+     - 37
+   * - in the final lane
+     - 1,428 of 21,508 cells
+     - 847 of 20,916 cells
+
+Before the budget, the 612 cells that shift alone needed stood on the ADC
+inputs (307), the SRAM read data (125), the neighbor inputs (82), the
+synchronizers' first stages from the core tree (53) and the heads of chains
+2 and 3 (13), and 32 were the repair's other choices on chain links inside
+one tree. With the budget, 35 of the 37 stand on the first stages of the
+read pointer, write pointer, overflow and started synchronizers.
 
 Signals route on M2 to M6 and clocks on M4 to M6. Global routing stops on any
 overflow, and detailed routing on any violation that the router leaves. A
@@ -387,6 +425,56 @@ Gray pointer buses and for the overflow, started, enable and clear flags,
 from ``core_rst_n`` to both reset synchronizers. None of them has a hold
 check.
 
+Shift budget
+~~~~~~~~~~~~
+
+In scan shift both clock pins carry ``scan_clk``. The top must bring it to
+each lane's ``core_clk`` pin 40 ps after it brings it to that lane's
+``scan_clk`` pin, within 15 ps at every corner. The shift constraints
+give each pin a clock of its own, ``scan_clk`` on the ``core_clk`` pin with a
+source latency of 40 ps and ``scan_rx_clk`` on the ``scan_clk`` pin. The
+tolerance is an uncertainty between the two clocks, 23 ps for hold and 42 ps
+for setup. Every port budget
+of shift counts from the mean arrival of the tree that the port meets, the
+ADC inputs and chains 2 and 3 from ``scan_rx_clk``, the rest from
+``scan_clk``.
+
+The 40 ps is the difference between the mean arrivals of the two trees in
+the final lane, which the sign-off measures as 40 ps at SS, 38 ps at TT and
+37 ps at FF (run record r10).
+
+.. list-table:: Clock arrival at the flops in shift, from each pin, midway between early and late (ps)
+   :header-rows: 1
+
+   * - Tree
+     - From
+     - SS before
+     - SS after
+     - FF before
+     - FF after
+   * - core
+     - ``core_clk``
+     - 188
+     - 184
+     - 102
+     - 100
+   * - receive
+     - ``scan_clk``
+     - 246
+     - 228
+     - 148
+     - 140
+   * - difference
+     -
+     - 58
+     - 44
+     - 47
+     - 41
+
+These figures come from the flow's timer on the final lane with the
+constraints' drivers and 5% derates. The sign-off's own timer gives a few
+ps less for the receive tree, hence its 40 ps.
+
 Top level
 ---------
 
@@ -427,10 +515,10 @@ ones (M4, M6), so the lanes' pins stay on the top's tracks.
      - 6.0 um
      - room for lane 7's east inputs to turn north
    * - north strip
-     - 20.226 um
+     - 15.096 um
      - see below
    * - die
-     - 473.688 x 154.170 um = 73,029 um2
+     - 473.688 x 149.040 um = 70,598 um2
      -
 
 The strip holds all of the top's logic. At 13 taps the top has 12,879
@@ -440,16 +528,17 @@ die's width. The strip is therefore sized for routing instead. Every net
 between the lanes, the estimator and the control crosses the strip
 horizontally, and the lanes block M1 to M6 below it, so the strip and the
 south margin are the only places where a net can run along the die below M8.
-With the tone sum chained lane by lane, the routability check after placement
-failed with the strip at 13.2 and 14.6 um. At 15.4 and 16.2 um the layout
-routed and met setup and hold, but at 15.4 um the routed clock tree of the
-top's registers came out about 100 ps later than the tree builder's estimate,
-so core_clk reached the top's latest flop 627 ps after the pin at SS, over
-the 600 ps cap, with 110 ps of skew across the hierarchy. At 20.2 um the same
-flow gives 588 ps and 48 ps (run record r07). The script therefore takes the
-larger of the 52% height and 20 um, which gives a die of 73,029 um2, 8.2% over
-the specification's outline of 67,500 um2. The outline stays in
-``signoff/pending``.
+With the tone sum chained lane by lane and the builder's clock tree, a strip
+of 15.4 um routed but its tree broke the 600 ps cap, so release 1.0 kept 20.2
+um (run record r07). Release 1.1 designs the trunks (see "Clock trees") and
+puts the lanes' chain ports on the north edge above their lanes, so 64 nets
+no longer run along the strip. An 11 um strip then overflowed at global
+routing, and 13 um routed, but its trees came out with 102 to 121 ps of skew,
+because their balance on global routes no longer matched the extracted wires.
+At 15 um the layout routes and meets every clock limit, so the script takes
+the larger of the 52% height and 15 um, which gives a die of 70,598 um2,
+4.6% over the specification's outline of 67,500 um2 (run record r11). The
+outline stays in ``signoff/pending``.
 
 Placing the top's logic in the channels instead, so that the strip would only
 carry wires, was tried at the outline and above it (run record r07). No
@@ -459,7 +548,7 @@ missed timing on the SRAMs' clock and did not close in detailed routing.
 
 The starting utilization counts the top's cells over its logic rows, which
 are the strip's rows: the channels and the east margin are under placement
-blockages. The top's cells fill 19.7% of them, against the specification's 52%,
+blockages. The top's cells fill 25.9% of them (run record r12), against the specification's 52%,
 which stands in ``signoff/pending``. Counting the lanes and SRAMs, the core
 is 74% full.
 
@@ -554,7 +643,11 @@ Pins
      - west
      - M4, M6
      - level with the strip, near the register file and the clock muxes
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[4k+j]``, ``scan_out[4k+j]`` (lanes' chains)
+     - north
+     - M5
+     - at the x of lane k's pin on the same net, at its west corner
+   * - ``scan_in``, ``scan_out`` 32 to 34 (top's chains)
      - west
      - M4, M6
      - between SRAM 0 and the strip
@@ -589,6 +682,11 @@ Power grid
      - 0.120
      - 5.4
      - straps of the strip, channels and margins
+   * - M5 (channels)
+     - 0.120
+     - 5.4
+     - a second set halfway between those, in the channels and margins below
+       the strip, clear of the pin gaps beside the SRAMs
    * - M5 (SRAM grid)
      - 0.120
      - 1.6
@@ -608,7 +706,11 @@ Power grid
    * - M7
      - 0.544
      - 5.4
-     - over the whole die, two pairs across every M6 pair of a lane
+     - straps of the strip, channels and margins
+   * - M7 (lanes)
+     - 0.544
+     - 1.8
+     - over each lane, six pairs across every M6 pair of the lane
    * - M8
      - 2.0
      - 6.0
@@ -620,11 +722,21 @@ Power grid
 
 The M6 straps take their offset, pitch and spacing from the lane's LEF, and
 the M7 straps half that pitch. The lanes' edge pins keep clear of their own
-strap bands, so the channel straps never meet a pin. The vias from M6 to M7
-are spaced at 0.078 um and those from M8 to M9 at 0.114 um, because the
-default V6 arrays break the deck's 45 nm spacing. After the grid is built,
-the script checks that each supply is in one piece and that every supply pin
-has a net.
+strap bands, so the channel straps never meet a pin. Over the lanes, two more
+M7 sets sit between the top's M7 straps, and in the channels a second M5 set
+sits between its M5 straps. Both sets belong to the top's grid, and the grid
+script cuts them back once the grid is built: the M7 sets to the lanes, 0.54 um
+inside their west and east edges, and the M5 set to the channels and margins
+below the strip, outside the pin gaps beside the SRAMs. It then drops the few
+M6 pieces in the pin gaps that only the removed straps reached. The strip
+therefore keeps the M5 and M7 tracks it had, and the dense M7 lies over the
+lanes, where the top routes no signal. Straps in a grid of the lanes' own would
+cut the top's M7 at each lane's halo, and the router's channel repair then puts
+M8 straps into the south margin that are closer together than the 1 um that
+long M8 wires need. The vias from M6 to M7 are spaced at 0.078 um and those from
+M8 to M9 at 0.114 um, because the default V6 arrays break the deck's 45 nm
+spacing. After the grid is built, the script checks that each supply is in one
+piece and that every supply pin has a net.
 
 The static drop is analyzed with the supply fed from one bump array of 50 um
 pitch whose sites alternate between VDD and VSS, like a checkerboard. The
@@ -634,13 +746,78 @@ so the analysis feeds every M9 strap of the site's rail under the pad at five
 points 4 um apart. A VDD pad covers one VDD strap and a VSS pad two VSS straps.
 ``scripts/bump_map.py`` writes these points into ``[power] sources`` of
 ``signoff/pjc_top.toml``. The block does not choose where the chip's array
-falls, so this map is a condition of integration. The sign-off reads 2.17% on
-VDD and 1.31% on VSS with it (run record r08), against the top's share of
-2.3%. With the array shifted by half a pitch in x and y, 18 whole pads fall on
-the die, and the same analysis, run outside sign-off on a copy of the
-configuration (``scripts/bump_map.py --shift 0.5``), reads 2.39% on VDD and
-2.06% on VSS, both at SRAM 0. That is 0.09 points over the top's share on VDD
-and within the 3% of a rail with a lane's 0.51%.
+falls, so this map is a condition of integration. The sign-off reads 1.91% on VDD, at SRAM 0, and 1.11% on VSS with it (run record
+r12), against the top's share of 2.3%. With the array shifted by half a pitch
+in x and y, 18 whole pads fall on the die, and the same analysis, run outside
+sign-off on a copy of the configuration (``scripts/bump_map.py --shift 0.5``),
+read 2.10% on VDD and 1.76% on VSS on the grid's trial layout, which had the
+20.2 um strip of release 1.0 (run record r13).
+
+With that shifted array, the VDD bump nearest to SRAM 0 lies 32 um east of it,
+over lane 0. Over a lane, M8 is the top's only horizontal layer, and it is
+already at its widest strap and closest spacing. The SRAM's current therefore
+runs west along the M8 straps, and the vertical M7 and M9 decide how many of
+those straps share it. With M7 at 5.4 um over the lanes, SRAM 0 dropped 16.7 mV
+(2.39%), most of it along that stretch of M8 and about 2 mV in the SRAM's own
+grid. Denser M5, M6 and M7 straps in the SRAM grid, tried on the same layout,
+took off at most 0.17 points and would take M6 and M7 tracks that the channel's
+wires use.
+With M7 at 1.8 um over the lanes, SRAM 0 drops 14.5 mV (2.07%). The shifted
+array also leaves the top of each channel far from a VDD bump. There, a clock
+buffer at the end of a row piece 4 um from the nearest M5 strap dropped
+17.9 mV (2.56%), a third of it along the M2 rail of its row, before the second
+M5 set was added. The clock buffer that stands there now drops 14.7 mV, which is
+the 2.10% above.
+
+The figure depends on where the array's VDD sites fall beside SRAM 0, at the
+die's west edge, rather than on the size of the shift. On the trial layout the
+analysis was also run with the array moved by other fractions of a pitch
+(``--shift-x`` and ``--shift-y``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift in x, y (pitches)
+     - VDD
+     - VSS
+   * - 0, 0 (the stated map)
+     - 1.92%
+     - 1.11%
+   * - 0.5, 0.5
+     - 2.10%
+     - 1.76%
+   * - 0.5, 0
+     - 1.95%
+     - 1.53%
+   * - 0, 0.5
+     - 1.75%
+     - 1.58%
+   * - -0.5, 0
+     - 1.89%
+     - 1.47%
+   * - 0, -0.5
+     - 2.30%
+     - 1.29%
+   * - 0.25, 0.25
+     - 1.83%
+     - 1.28%
+   * - 0.25, -0.25
+     - 1.95%
+     - 1.18%
+   * - 0.5, -0.5
+     - 2.40%
+     - 1.55%
+   * - -0.25, -0.25
+     - 2.68%
+     - 1.93%
+
+Two of these offsets exceed the top's share on VDD, both at SRAM 0. Moved by
+half a pitch in x and back by half a pitch in y, the array puts the other rail
+on every site of the shifted map, and the nearest VDD bumps lie 32 um east of
+SRAM 0 and 17 um above its top edge, or 82 um east. Moved back by a quarter
+pitch in x and y, the array's west column of pads falls off the die, and the
+nearest whole VDD pad lies 45 um east of SRAM 0. With a lane's 0.51%, the first
+stays within the 3% of a rail (2.91%) and the second does not (3.19%).
 
 The analysis draws the whole current of a lane, and of an SRAM, at a single
 point of its supply pins. For an SRAM that is 8.7 mW, its Liberty power at the
@@ -660,76 +837,89 @@ margin, from the die's edge up to the lanes: the margin is two um of rows that
 the ADC wires cross on M5 and the rx_clk chains run along on M4, and when it was
 open up to the lanes the global router sent the wrap nets along it on M6, which
 left 25,000 router violations there. The wrap nets are kept to M6 and M7 and
-so cross the die in the strip. The lanes' chain inputs are not: with those 32
-nets on M6 as well, the strip's M6 filled and the routability check failed.
+so cross the die in the strip. The lanes' chains enter and leave on the north
+edge straight above their lanes' scan pins, so their wires do not run along
+the strip.
 
 Clock trees
 ~~~~~~~~~~~
 
-Each clock port has a strong buffer at its pin, and the core_clk and axi_clk
-muxes stand beside their pins on the west edge. The tree builder runs from the
-core_clk mux to the lanes' core_clk pins, whose insertion delay it takes from
-the lanes' Liberty, to the top's flops behind the estimator's gate and to the
-SRAMs behind theirs. Every clock net that spans over 40 um gets double width
-and spacing on M6 and M7, because on M4 at the default width the global routes
-made the trunk 100 ps slower than the builder's estimate. After the tree is
-built the design is routed globally once, and the balance is judged on those
-routes:
+The top's clocks are distributed by trunks that the flow builds itself, so
+that the delay of every path from a clock port to a lane pin or a local tree
+follows from its cells, their spacing and their layers. The tree builder only
+adds the local trees below the trunks' taps.
 
-* Where the SRAMs come after the flops, their gate is moved up the core tree
-  one buffer at a time, and a chain of SLVT buffers 10 um apart ahead of the
-  gate brings them to the flops' mean arrival. These cells scale from the slow
-  to the fast corner as the core tree does.
-* A chain of the same buffers after the axi_clk mux brings the register tree
-  to the core tree's arrival at the register file.
-* Each rx_clk runs buffered along the south margin, one BUFx12f every 60 um
-  with double spacing, to its lane's rx_clk pin.
-* scan_clk runs along the bottom of the strip with one buffer above each
-  lane's scan_clk pin, since functional mode holds it at 0 and the tree
-  builder leaves it alone.
-
-The r05 layout gave these arrivals on extracted wires (ps):
+Each clock port has a strong buffer at its pin. The core_clk and axi_clk
+muxes stand beside their pins on the west edge, and the core_clk mux, in its
+SLVT flavor, drives one ``BUFx12f_ASAP7_75t_SL``. That buffer feeds the lane
+and register trunks and the two root clock gates (``u_est_gate`` and
+``u_ram_gate``, ``ICGx4_ASAP7_75t_L``), which stand beside the mux. Five
+trunks start there:
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Slow mean
-     - Slow max
-     - Fast mean
-   * - lanes' core_clk pins
-     - 313
-     - 327
-     - 202
-   * - estimator flops
-     - 500
-     - 505
-     - 309
-   * - register file, core_clk
-     - 503
-     - 503
-     - 310
-   * - register file, axi_clk
-     - 468
-     - 470
-     - 289
-   * - SRAM clock pins
-     - 486
-     - 500
-     - 294
-   * - lane 7's rx_clk pin
-     - 221
-     - 221
-     - 146
+   * - Trunk
+     - Root
+     - Drives at each of its eight taps
+   * - lane
+     - core_clk mux and its buffer
+     - one lane's ``core_clk`` pin
+   * - scan
+     - scan_clk port buffer
+     - one lane's ``scan_clk`` pin
+   * - register
+     - core_clk mux and its buffer, behind a delay chain
+     - a local tree to the ungated registers nearest the tap
+   * - estimator
+     - ``u_est_gate``, behind a delay chain ahead of the gate
+     - a local tree to the estimator's registers nearest the tap
+   * - SRAM
+     - ``u_ram_gate``, behind a delay chain ahead of the gate
+     - the clock pins of the SRAM in the tap's channel
 
-Timed flat across the hierarchy on the layout of r08 (``make
-check-clocks-top``, late arrivals with the 5% derate), the lanes' pins see
-core_clk 361 to 384 ps after the block pin at the slow corner, and the lanes'
-own trees add 190 to 197 ps. No flop is more than 588 ps from the core_clk
-pin, against the specification's 600 ps, and the skew across the hierarchy
-is 48 ps, against 100 ps. The split between the top's tree and the lane's is
-not specified; the check prints it. The tree is balanced to the top's own
-registers behind the estimator's gate, which sit deepest. In a strip of 15.4
-um the same flow left those registers about 100 ps later than the builder's
-estimate, and the insertion reached 627 ps (run record r07), which is why the
-strip stays at 20 um.
+A register belongs to the tap nearest it along the strip, so the chained
+sum's registers beside each lane and the wrap registers along the strip are
+clocked from the tap above them, and no local tree spans more than one lane
+pitch. Taps that no register is near are taken out with the trunk buffers that
+led only to them (the estimator's taps above lanes 0 and 7).
+
+Every trunk is a balanced binary tree along the strip with its taps above the
+lanes' ``core_clk`` pins (the scan trunk's above the ``scan_clk`` pins). It
+runs from its root to the middle of the row, splits there into halves,
+quarters and eighths, and its last buffers drive the taps' nets from the
+nodes beside them, so every tap is reached through five buffers and about 445
+um of wire. The buffers are ``BUFx16f_ASAP7_75t_SL``, at most 120 um apart.
+The trunks stand in rows of their own at the bottom of the strip, and their
+nets are kept to M6 along the strip and M7 across it, with a rule of double
+spacing that global routing reserves. The router draws them at the default
+width, and the kit allows no M6 or M7 width between 0.032 and 0.16 um.
+
+A trial chain routed alone took 0.36 to 0.46 ps/um at SS, but in the strip the
+trunks' nets have nearly three times its capacitance from their neighbours,
+and the first trunks took 0.6 to 0.8 ps/um once extracted (run record r10).
+The delay chains of ``BUFx4_ASAP7_75t_SL`` 5 um apart are therefore set on
+global routes whose wires are priced at 1.25 times the kit's layer
+resistance and 1.5 times its capacitance, the values that the trunks'
+extracted nets showed. Each tap of the register, estimator and SRAM trunks
+first gets cells until its registers meet the latest tap's mean, and then
+each trunk gets them at its root until its registers' mean equals the lanes'
+``core_clk`` pins' mean plus the lane's latest internal insertion from its
+Liberty view (``max_clock_tree_path`` of ``core_clk``, 185 ps at SS). A top
+register that launches one of the lanes' inputs with a 0 ps minimum
+(``est``, ``cfg_*``, ``dm_valid``) is then no earlier than the latest lane's
+mean. The estimator's and SRAMs' cells stand ahead of their gates, so that a
+gate's clock comes later and its enable, launched from the register trunk,
+keeps most of the cycle.
+
+In scan shift the top's mux sends scan_clk into the lane trunk, so a lane's
+``core_clk`` and ``scan_clk`` pins see the same edge through two trunks of
+the same construction, and the lane trunk's extra mux and buffer make the
+``core_clk`` pin the later one. That lead is the lanes' shift budget of 45 ps
+within 25 ps (see "Shift budget"). ``make check-clocks-top`` prints both pins'
+arrivals at every lane in scan shift and judges the offset.
+
+Each rx_clk runs buffered along the south margin, one BUFx12f every 60 um
+with double spacing, to its lane's rx_clk pin, and a chain of SLVT buffers
+after the axi_clk mux brings the register file's axi_clk tree to its core
+tree.

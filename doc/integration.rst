@@ -1,11 +1,13 @@
 Oleron-PJC integration notes
 ============================
 
-``pjc_top`` is a hard block of 473.688 x 154.170 um in ASAP7. It holds eight hardened lanes (``pjc_lane``) in a row along its
+``pjc_top`` is a hard block of 473.688 x 149.040 um in ASAP7. It holds eight hardened lanes (``pjc_lane``) in a row along its
 south edge, a 128x64 two-port SRAM in the channel beside each lane, and the
 top's estimator, control and AXI4-Lite register file. ADC words enter on the
 south edge under their lane, corrected words leave on the north edge over it,
-and every clock, reset, test and AXI4-Lite pin is on the west edge. The block routes on M2 to M7 and carries its supply grid up to M9. You
+and every clock, reset, test and AXI4-Lite pin is on the west edge, except the
+scan ports of the lanes' chains, which stand on the north edge above their
+lanes. The block routes on M2 to M7 and carries its supply grid up to M9. You
 place it as one macro from the views that ``make handoff`` writes, and time it
 with its Liberty views and their constraints.
 
@@ -26,10 +28,11 @@ Clocks
      - 888.9 ps
      - The chip PLL's clock. The block's port budgets count from the mean
        arrival of ``core_clk`` at the block's own registers, so balance the
-       equalizer's tree to that insertion: 526 ps at the slow corner, 409 ps
-       at the typical and 343 ps at the fast corner. No flop may be more than
-       600 ps from the pin, and the furthest is 588 ps at SS (``make
-       check-clocks-top``).
+       equalizer's tree to that insertion: 489 ps at the slow corner, 386 ps
+       at the typical and 332 ps at the fast corner in release 1.1 (526, 409
+       and 343 ps in release 1.0, so a chip balanced to 1.0 must be balanced
+       again). No flop may be more than 600 ps from the pin, and the furthest
+       is 599 ps at SS (``make check-clocks-top``).
    * - ``axi_clk``
      - 1777.8 ps
      - ``core_clk`` divided by two in the chip clock unit, edge-aligned with
@@ -155,14 +158,39 @@ alternate between ``VDD`` and ``VSS``, so each rail has every other site. The
 sites lie at x = 13.33 + 50i um (i = 0 to 9) and y = 27, 77 and 127 um from the
 block's origin, ``VDD`` where i plus the row's index is even, and the analysis
 feeds each 16 um pad at five points 4 um apart along every M9 strap of its
-rail under it. With this map the top reads 2.17% on ``VDD`` and 1.31% on
-``VSS``, and a lane 0.51% and 0.50%. The block does not choose where your
-array falls, so this map is a condition of integration: give the block at
-least these bumps. With the array shifted by half a pitch in x and y, 18
-whole pads fall on the block and the top reads 2.39% on ``VDD`` and 2.06% on
-``VSS``, both at SRAM 0 (analyzed outside sign-off, as the map's sensitivity).
-That is over the top's 2.3% on ``VDD``, but with a lane's 0.51% it stays
-within the 3% of a rail.
+rail under it. With this map the top reads 1.91% on ``VDD`` and 1.11% on ``VSS``, and a lane 0.52% and
+0.50% (run record
+r12).
+
+The block does not choose where your array falls, so the map is a condition
+of integration. Give the block either these bumps or the same array shifted
+by half a pitch in x and y together (25 um right and up, or 25 um left and
+down, which put the same 18 whole pads on the block). With the shifted array
+the top read 2.10% on ``VDD`` and 1.76% on ``VSS`` on the grid's trial layout
+(run record r13).
+
+Other offsets within half a pitch are not covered. The drop is set by how far
+the nearest whole ``VDD`` pad lies from SRAM 0, at the block's west edge, and
+two of the offsets analyzed on the grid's trial layout exceed the top's 2.3%
+on ``VDD`` there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array moved by (x, y)
+     - ``VDD``
+     - ``VSS``
+   * - 25 um right, 25 um down
+     - 2.40%
+     - 1.55%
+   * - 12.5 um left, 12.5 um down
+     - 2.68%
+     - 1.93%
+
+With a lane's 0.51%, the first stays within the 3% of a rail and the second
+does not. If your array falls anywhere else, the top's drop must be analyzed
+with your map (``scripts/bump_map.py --shift-x X --shift-y Y`` writes it for
+an offset of X and Y pitches) before the block is accepted.
 
 Power
 -----
@@ -259,8 +287,9 @@ of the machine that wrote it. All constraints are in ps and fF and begin with
    * - ``pjc_top_slow.sdc``, ``_typ``, ``_fast``
      - constraints of the view of that corner: clocks, port budgets as delays
        at the ports, drivers and loads
-     - the same session's constraints, each budget resolved at the port.
-       Derates and exceptions inside the block stay in the view.
+     - the same session's constraints, each budget resolved at the port, and
+       the reset release bounds restated by clock (see "Exceptions in the
+       timing views"). The block's derates stay in the view.
    * - ``pjc_lane_slow.lib``, ``_typ``, ``_fast``
      - timing view of the lane, functional mode
      - written by the router in the same way, on the lane's own extraction
@@ -290,15 +319,220 @@ launching register shares with the reference register. Flat timing counts the
 one of the top. And the router's timer, which writes the view, gives some of
 the top's paths less slack than OpenSTA does.
 
+Exceptions in the timing views
+------------------------------
+
+A timing view holds the block's arcs and checks, not its path exceptions.
+When the router writes a view it leaves out every exception with ``-to`` or
+``-through`` and warns once that it did. An exception that starts at a port
+stays in the view's constraints, but the view reproduces it only where its
+meaning does not depend on the clock trees inside the block. The table gives
+every exception of both levels' constraints and what you apply when you time
+the views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Constraints
+     - In the view
+     - What you apply
+   * - release bound of ``core_rst_n``, ``set_max_delay 888.9
+       -ignore_clock_latency -from core_rst_n``
+     - ``pjc_top`` func
+     - restated by clock
+     - the lines of ``pjc_top_<corner>.sdc`` for ``core_clk`` and every
+       ``rx_clk<k>``, as they are
+   * - release bound of ``axi_rst_n``, ``set_max_delay 1777.8
+       -ignore_clock_latency -from axi_rst_n``
+     - ``pjc_top`` func
+     - restated by clock
+     - the line of ``pjc_top_<corner>.sdc`` for ``axi_clk``
+   * - ``set_false_path -hold -from`` both resets
+     - ``pjc_top`` func
+     - kept, and the view has no removal check on either pin
+     - the line as written
+   * - ``set_max_delay 600 -ignore_clock_latency -to u_lane*/core_rst_n``
+       and ``set_false_path -hold`` to the same pins
+     - ``pjc_top`` func
+     - left out
+     - nothing, because it cannot be stated at a port. It splits the release
+       path at each lane's pin for timing the top on the lanes' views. The
+       release bound of ``core_rst_n`` covers the whole path to the lanes'
+       synchronizers.
+   * - five crossing bounds, ``set_max_delay 700 -ignore_clock_latency`` from
+       the launching flops to the first synchronizer stage or reading
+       register, each with ``set_false_path -hold``
+     - ``pjc_lane`` func
+     - left out of the lane's view, and so of the top's
+     - nothing, because both ends lie inside a lane and no path from a port
+       meets them. The lane's sign-off times them, and ``pjc_lane.func.sdc``
+       keeps them for its netlist.
+   * - release bound of the lane's ``core_rst_n``, ``set_max_delay 700
+       -ignore_clock_latency -from core_rst_n``, with its hold false path
+     - ``pjc_lane`` func
+     - the lane's view checks the pin against ``core_clk`` and ``rx_clk``
+       with the lane's insertion taken off
+     - nothing at the top's ports. ``pjc_top`` bounds its own path to each
+       lane's pin (the 600 ps bound above), and its release bound reaches
+       the lanes' synchronizers. No stand-alone constraints of the lane's view are
+       handed off, so time ``pjc_lane`` alone on its netlist with
+       ``pjc_lane.func.sdc``.
+   * - release bounds and hold false paths of both levels in scan shift
+     - ``scan_shift``
+     - no view of scan shift exists
+     - the ``scan_shift`` constraints of the netlists, which keep every
+       exception
+
+With the views alone you therefore lose no bound at the block's ports. You
+cannot check the top's split of the release path at the lanes' pins or the
+lanes' clock-domain crossings from them, and both are closed in the block's
+own sign-off.
+
+Each release bound ignores clock latency and limits the path from the reset
+port to the synchronizers of a domain to one period of that domain's clock.
+The view checks the reset pin against each clock pin with the clock's
+insertion to the synchronizer already taken off. Applied as written, the
+bound would read that insertion as slack, and ``core_rst_n`` read 202 to
+484 ps better through the view than flat at the slow corner. The view's
+constraints therefore split each bound by the clock that captures it and take
+off that clock's insertion at the block's synchronizers at the view's corner,
+for example:
+
+.. code-block:: tcl
+
+   set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_clocks {rx_clk7}] 457.6915
+
+The insertion is the early arrival at the synchronizer's clock pin. Inside a
+lane it is the arrival at the lane's clock pin plus the lane view's latest
+clock tree delay (``max_clock_tree_path``), because the lane's view gives no
+tighter bound that holds for its synchronizers. The restated bound is
+therefore tighter than the flat one by the spread of the lane's tree, so
+``core_rst_n`` reads up to 39 ps worse through the view than flat. The
+arrivals are taken with the port drivers of the view's constraints. The
+restated bounds are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 366.3
+     - 489.8
+     - 560.2
+   * - ``core_rst_n``
+     - ``rx_clk0``
+     - 649.6
+     - 715.6
+     - 752.2
+   * - ``core_rst_n``
+     - ``rx_clk1``
+     - 621.5
+     - 693.3
+     - 733.1
+   * - ``core_rst_n``
+     - ``rx_clk2``
+     - 595.5
+     - 672.3
+     - 715.1
+   * - ``core_rst_n``
+     - ``rx_clk3``
+     - 567.2
+     - 649.8
+     - 695.9
+   * - ``core_rst_n``
+     - ``rx_clk4``
+     - 541.3
+     - 629.1
+     - 678.2
+   * - ``core_rst_n``
+     - ``rx_clk5``
+     - 508.5
+     - 603.0
+     - 655.9
+   * - ``core_rst_n``
+     - ``rx_clk6``
+     - 486.5
+     - 585.7
+     - 641.3
+   * - ``core_rst_n``
+     - ``rx_clk7``
+     - 457.7
+     - 562.7
+     - 621.6
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 1343.6
+     - 1450.1
+     - 1510.0
+
+``make handoff-check`` times the release of each reset at each clock flat
+and again through the view with these lines, and holds the two to the same
+5 ps better and 75 ps worse as the ports. It fails if a clock is released in
+one and not the other, or if a hold check appears on one side only. On the
+final layouts it gave these worst slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Corner
+     - Flat (ps)
+     - View (ps)
+     - View less flat (ps)
+   * - ``core_rst_n``
+     - slow
+     - 306.16
+     - 268.59
+     - -38.96 to -37.11
+   * - ``core_rst_n``
+     - typical
+     - 462.26
+     - 433.31
+     - -29.23 to -27.26
+   * - ``core_rst_n``
+     - fast
+     - 553.44
+     - 527.76
+     - -25.88 to -21.78
+   * - ``axi_rst_n``
+     - slow
+     - 1669.07
+     - 1664.48
+     - -4.59
+   * - ``axi_rst_n``
+     - typical
+     - 1705.15
+     - 1701.99
+     - -3.16
+   * - ``axi_rst_n``
+     - fast
+     - 1723.76
+     - 1721.25
+     - -2.51
+
 Open items
 ----------
 
-* The design is not signed off. The top's outline is 73,029 um2 against at
-  most 67,500 um2, and its starting utilization 19.7% against 52%; both
-  stand among the sign-off's pending items with their figures.
-* The timing views leave out exceptions that end inside the block, such as
-  the bound of ``core_rst_n`` into each lane, so they may time paths from
-  ``core_rst_n`` too tightly.
+* The design is not signed off. The top's sign-off fails the skew of its
+  two core_clk port registers (59.8 ps at SS against 44.4 ps), its outline is
+  70,598 um2 against at most 67,500 um2, and its starting utilization
+  25.9% against 52%; all stand among the sign-off's pending items with
+  their figures.
+* Exceptions that end inside the block are left out of the timing views
+  (see "Exceptions in the timing views"). The reset release bounds are
+  restated by clock and are up to about 39 ps stricter than flat timing,
+  because a lane's share counts its latest internal insertion.
 * There is no timing view of scan shift. Shift is timed on the netlists with
-  their ``scan_shift`` constraints.
+  their ``scan_shift`` constraints. The top's own shift constraints, read
+  with the lanes' functional views, clock each lane's receive-side chain ports
+  (``scan_in[4k+2]``, ``scan_in[4k+3]`` and their outputs) from the
+  ``rx_clk`` ports, which is not how the block runs in shift. Only flat timing
+  (``make top-flat-timing``) times them as built, through the lanes'
+  ``scan_clk`` pins.
 * Capture under ``scan_mode`` with ``scan_en`` low is not constrained.

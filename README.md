@@ -10,81 +10,89 @@ eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 
 ![Floorplan of the routed top: the eight lanes, the SRAMs beside them and the top's logic in the north strip](runs/img/pjc_top_floorplan.png)
 
-**The design is not signed off.** The top misses two targets of the
-specification, which stand in `signoff/pending`: its outline (73,029 um2
-against at most 67,500 um2) and its starting utilization (19.7% against
-52%). The lane's whole sign-off gives SIGNOFF PASS. The top's gives SIGNOFF
-OPEN: every check passes but the outline goal. Every project check passes but
-the top's utilization.
+**The design is not signed off.** Release 1.1 (run record
+[r12](runs/r12_release.rst)) was built from a clean checkout of commit
+`d5fb8e2`. The lane's whole sign-off gives SIGNOFF PASS. The top's gives
+SIGNOFF FAIL on one item, the skew of its two core_clk port registers at SS
+and TT, and its outline goal is open. The project's clock check fails the
+core_clk skew across the hierarchy (128 ps at SS against 100 ps). All stand
+in `signoff/pending` with the top's starting utilization. Some checks of the
+release run had not finished when this commit was made; the README says
+which.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the implementation of Oleron-PJC at the commit that carries
-this note. It was built from a clean checkout with an empty `build/` by
-`make signoff` and `make handoff` (run record [r09](runs/r09_release.rst)),
-which reproduced the routed layouts of run record r08 exactly.
+Release 1.1 keeps the function and every port of release 1.0 (`5846b28`,
+which stays buildable from its commit) and changes the implementation:
 
-It contains the RTL of both levels with the chained tone sum, the reference
-model, both testbenches, the constraints, the layout flow of both levels with
-spare cells, the sign-off configurations, the project's checks, and the
-hand-off views that `make handoff` writes (GDS, abstract LEF, Liberty at three
-corners, netlists, SPEF and stand-alone SDC of both levels), with the
-integration notes in [doc/integration.rst](doc/integration.rst) and the lane's
-pin table in [doc/lane_pins.rst](doc/lane_pins.rst).
+- The top's core_clk distribution is designed: five balanced trunks of SLVT
+  buffers from the core_clk mux, its buffer and the two root gates, with the
+  tree builder adding only the local trees below their taps
+  ([doc/floorplan.rst](doc/floorplan.rst), "Clock trees"; run records
+  [r10](runs/r10_trunk.rst) and [r11](runs/r11_strip.rst)).
+- The lanes' scan-shift clock offset is a boundary budget (45 ps within 25 ps
+  at every corner) that the top builds and `make check-clocks-top` judges,
+  and shift alone now needs 97 hold cells in the lane instead of 481
+  (`make check-hold-cells-lane`).
+- The lanes' chain ports stand on the north edge above their lanes, and the
+  strip is 15 um instead of 20.2 um (die 70,598 um2 instead of 73,029 um2).
+- The top's grid has M7 straps over the lanes and M5 straps in the channels
+  for a shifted bump array ([r13](runs/r13_grid.rst)).
+- The timing views restate the reset release bounds by clock, and
+  `make handoff-check` compares them with flat timing.
 
-The figures are those of the table above. The design is not signed off: the
-lane gives SIGNOFF PASS and the top SIGNOFF OPEN, and every project check
-passes but one. Open, with their figures:
+Open, with their figures:
 
-- the top's outline, 73,029 um2 against at most 67,500 um2;
-- the top's starting utilization, 19.7% against 52%.
+- the top's core_clk port register skew, 59.8 ps at SS and 48.3 ps at TT
+  against 44.4 ps (sign-off `clocks`);
+- the core_clk skew across the hierarchy, 128 ps at SS and 105 ps at TT
+  against the specification's 100 ps (`make check-clocks-top`);
+- the top's outline, 70,598 um2 against at most 67,500 um2;
+- the top's starting utilization, 25.9% against 52%;
+- the working targets of the core_clk distribution: insertion 599 ps at SS
+  against 540 ps, skew 128 ps against 60 ps.
 
-The weaknesses under "Open" in the status below come with the release,
-among them the static drop of 2.39% on VDD with the bump array shifted by half
-a pitch (outside sign-off; 2.17% with the stated map).
-
-`signoff run --release` was not run, because items stand in
-`signoff/pending`.
+`signoff run --release` was not run, because items are pending.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the layouts that the
-scripts of commit `20f8eff` build for both levels (run record
-[r08](runs/r08_signoff.rst)). The `make check-*`
-figures were measured on those layouts. Every figure that involves the SRAMs
-rests on their typical-only timing view and their assumed power, so those are
+Figures come from the release run on commit `d5fb8e2` (run record
+[r12](runs/r12_release.rst)). Every figure that involves the SRAMs rests on
+their typical-only timing view and their assumed power, so those are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 64 samples per cycle | 64 | top sign-off |
-| Lane setup, SS, both modes | >= 0 | +44.5 ps | lane sign-off |
-| Lane hold, FF, both modes | >= 0 | +9.2 ps | lane sign-off |
-| Top setup, SS, both modes | >= 0 | +27.2 ps | top sign-off |
-| Top hold, FF, both modes | >= 0 | +20.8 ps | top sign-off |
-| Flat timing across the hierarchy | >= 0 | setup +26.3 ps at SS, hold +9.2 ps at FF (func); scan_shift +6.03 ns and +20.2 ps | `make top-flat-timing` |
-| core_clk insertion, block pin to any flop | <= 600 ps | 588 ps at SS, flat (453 ps at TT, 378 ps at FF) | `make check-clocks-top` |
-| core_clk skew across the hierarchy | <= 100 ps | 48 ps at SS | `make check-clocks-top` |
+| Lane setup, SS, both modes | >= 0 | +49.7 ps | lane sign-off |
+| Lane hold, FF, both modes | >= 0 | +7.6 ps | lane sign-off |
+| Top setup, SS, both modes | >= 0 | +35.3 ps | top sign-off |
+| Top hold, FF, both modes | >= 0 | +8.2 ps | top sign-off |
+| Flat timing across the hierarchy | >= 0 | setup +35.3 ps at SS, hold 0.0 ps at FF (func); scan_shift setup +6.17 ns at SS, hold +9.0 ps at FF | `make top-flat-timing` |
+| core_clk insertion, block pin to any flop | <= 600 ps (working target 540 ps) | 599 ps at SS, 472 ps at TT (FF not measured at landing); over the working target at SS | `make check-clocks-top` |
+| core_clk skew across the hierarchy | <= 100 ps (working target 60 ps) | 128 ps at SS, 105 ps at TT (miss) | `make check-clocks-top` |
+| core_clk skew at the top's port registers | <= 44.4 ps about their mean | 59.8 ps at SS, 48.3 ps at TT (miss), 41.8 ps at FF | top sign-off |
 | core_clk skew within a lane | <= 80 ps | 14 ps at SS | `make check-clocks-top` |
-| rx_clk insertion from the lane pin | <= 250 ps | 221 to 222 ps at SS | `make check-clocks-top` |
-| rx_clk skew at the capture flops | <= 80 ps | 4 ps at SS | `make check-clocks-top` |
-| Gray buses, launch to first synchronizer flop | <= 700 ps | 155 ps (write) and 396 ps (read) at SS, all 16 buses flat | `make check-gray-top` |
-| Gray buses, bit spread | <= 120 ps | 19 ps at SS | `make check-gray-top` |
-| Idle standard-cell power | <= 12% of full load | top 3.8% (5.53 of 146.13 mW, TT, SRAMs left out); lane 4.6% (0.83 of 17.97 mW) | `make check-idle-power`, `make check-idle-power-lane` |
-| SLVT share | <= 32% of cells | 3.6% in all; top 11.6%, lane 2.6% | `make check-slvt` |
-| Static IR drop, one 50 um bump array with alternating rails | lane 0.7%, top 2.3% | lane 0.51% VDD, 0.50% VSS; top 2.17% VDD, 1.31% VSS | lane and top sign-off |
+| Scan shift offset at each lane's pins | 45 ps within 25 ps | not measured on the release layout at landing | `make check-clocks-top` |
+| Hold cells that scan shift alone needs, lane | <= 150 | 97 (functional mode 516) | `make check-hold-cells-lane` |
+| rx_clk insertion from the lane pin | <= 250 ps | 220 ps at SS | `make check-clocks-top` |
+| Gray buses, launch to first synchronizer flop | <= 700 ps | the lane's buses 242 ps (write) and 270 ps (read) at SS; the top's flat buses not measured at landing | `make check-gray-top` |
+| Gray buses, bit spread | <= 120 ps | 12 ps at SS in the lane | `make check-gray-top` |
+| Idle standard-cell power | <= 12% of full load | not measured on the release layout at landing | `make check-idle-power`, `make check-idle-power-lane` |
+| SLVT share | <= 32% of cells | 4.1% in all; top 13.2%, lane 2.9% | `make check-slvt` |
+| Static IR drop, one 50 um bump array with alternating rails | lane 0.7%, top 2.3% | lane 0.52% VDD, 0.50% VSS; top 1.91% VDD, 1.11% VSS | lane and top sign-off |
 | Lane outline | <= 6,050 um2 | 6,046.6 um2 | lane sign-off |
-| Top outline | <= 67,500 um2 | 73,029 um2 (miss) | top sign-off, [r07](runs/r07_top_outline.rst) |
+| Top outline | <= 67,500 um2 | 70,598 um2 (miss) | top sign-off, [r11](runs/r11_strip.rst) |
 | Lane starting utilization | 58% | 57.6% | `make check-utilization` |
-| Top starting utilization | 52% | 19.7% (miss) | `make check-utilization` |
+| Top starting utilization | 52% | 25.9% (miss) | `make check-utilization` |
 | Scan shift through every chain | intact | lane 4 chains, 5,073 flops; top 35 chains, 42,931 flops | `make check-scan-lane check-scan-top` |
 | Mutants caught, lane / top | 85% and 70% | 93% and 100% / 90% and 95% | lane and top sign-off |
 | Coverage, lines and branches | 90% | lane 100% and 97.1%; top 97.8% and 96.1% | lane and top sign-off |
+| Power at TT on the workload | | lane 17.4 mW, top 221.0 mW | lane and top sign-off |
 
 The timing checks run at the slow, typical and fast corners, one corner a
 run; the table gives the slow corner, where every figure is largest, and the
-fast corner for hold. The core_clk insertion divides at the lane pins into
-the top's tree, which reaches the lane pins 361 to 384 ps after the block pin at SS, and the lanes' own trees, 190 to 197 ps; the specification sets no split.
+fast corner for hold. The core_clk insertion divides at the lane pins into the top's trunks, which reach the lane pins 295 to 306 ps after the block pin at SS, and the lanes' own trees, 189 to 193 ps.
 
 ## Status
 
@@ -95,39 +103,51 @@ Done:
 - Bit-accurate reference model (`model/`) and its generated cases.
 - RTL of both levels (`rtl/`), frozen at commit `935d283` with one later
   change: the tone sum chained lane by lane (commit `6f1b28a`, reason in the
-  specification's section "RTL freeze").
+  specification's section "RTL freeze"). Release 1.1 changes no RTL.
 - Top testbench (12 runs) and lane testbench (8 runs) under sign-off's bench,
   coverage and mutant checks, with root clock gate checkers on the idle runs
   in the project's bench scripts. Four-state reset check.
-- Constraints, synthesis, floorplan, power grid, scan, placement, clock
-  trees, routing, ECO and GDS of both levels, with spare cells at both.
-- Whole sign-off of both levels (lane SIGNOFF PASS; top SIGNOFF OPEN, the outline goal open).
-- The project's own checks in `scripts/` and the hand-off views
-  (`make handoff`, checked by `make handoff-check`).
-- Release 1.0, built and checked from a clean checkout
-  ([r09](runs/r09_release.rst)).
+- Constraints, synthesis, floorplan, power grid, scan, placement, designed
+  clock trunks, routing, ECO and GDS of both levels, with spare cells at both.
+- Whole sign-off of both levels: lane SIGNOFF PASS; top SIGNOFF FAIL on the
+  port register skew, with the outline goal open.
+- The project's own checks in `scripts/`, the hand-off views (`make
+  handoff`, checked by `make handoff-check`), and the review of the changed
+  clock plan (findings DR-15 to DR-19 and R5-1 to R5-13 in
+  [doc/design_review.rst](doc/design_review.rst)).
+- Release 1.0 ([r09](runs/r09_release.rst)) and release 1.1
+  ([r12](runs/r12_release.rst)), each built from a clean checkout.
 
 Open:
 
-- The top's outline: 73,029 um2 against 67,500 um2. Three floorplans with the
-  logic in the channels missed the routability check at the outline's 8.35 um
-  strip, and with the logic in the strip 20.2 um is the smallest strip tried
-  that meets every target ([r07](runs/r07_top_outline.rst)).
-- The top's starting utilization, 19.7% of its logic rows (the strip's)
+- The top's two core_clk port registers, the heads of chains 32 and 33,
+  stand 120 ps apart at SS in different taps' local trees, where the balance
+  on global routes saw 18 ps. A balance of the taps on the extracted wires of
+  the routed top, as a scripted ECO stage, is the fix that was not built.
+- The top's outline: 70,598 um2 against 67,500 um2. An 11 um strip
+  overflowed at global routing and 13 um routed with 121 ps of clock skew, so
+  15 um is the smallest strip that meets every clock limit
+  ([r11](runs/r11_strip.rst)).
+- The top's starting utilization, 25.9% of its logic rows (the strip's)
   against 52%.
+- The working targets of the designed trunks, 540 ps and 60 ps at SS, are
+  missed on the release layout, 599 ps and 128 ps at SS, where the 15 um attempt t8 of run record r11 reached 528 ps and 73 ps; the skew also breaks the specification's 100 ps at SS and TT.
 - Weaknesses found by review and kept as they are: the 13-tap derivative
   carries one unused neighbor sample a side (16 wrap flops, 112 neighbor
   wires); the wrap nets' repeaters stand in the south margin, off the M6 and
-  M7 that the nets are kept to (they meet timing); a strip narrower than 20
-  um needs a new clock tree for the top's registers. See
-  [doc/design_review.rst](doc/design_review.rst), findings R4-1 to R4-9.
+  M7 that the nets are kept to (they meet timing); the router draws the
+  trunks at the default width; the trunks part at the root, so paths between
+  trees keep little reconvergence credit; the idle check does not look behind
+  each top gate on the final netlist. See
+  [doc/design_review.rst](doc/design_review.rst).
 - Mutants that the sign-off's bench cannot catch: two change only the root
   clock gates and are caught by the gate checkers in `tests/run_bench.sh` and
   `tests/run_lane_bench.sh`, which the sign-off's bench may not run; the
   others are listed with their reasons in [tb/README.rst](tb/README.rst).
-- With the bump array shifted by half a pitch, the top's static drop reads
-  2.39% on VDD, 0.09 points over its 2.3% share (outside sign-off; within
-  the 3% of a rail with a lane's 0.51%).
+- Bump arrays: the stated map and the array shifted by half a pitch in x and
+  y pass; on the grid's trial layout two other offsets read 2.40% and 2.68%
+  on VDD at SRAM 0 ([r13](runs/r13_grid.rst)), and the shifted maps were not
+  analyzed on the release 1.1 layout.
 
 ## Using the repository
 
@@ -143,7 +163,7 @@ read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make lane-signoff` | the whole sign-off of the lane |
 | `make top-gds` | the top from RTL to GDS on the lane's views |
 | `make top-signoff` | the whole sign-off of the top, after the lane's |
-| `make checks` | the project's own checks on the final layouts |
+| `make checks` | the project's own checks on the final layouts, with the lane's hold cells by mode |
 | `make signoff` | every level to GDS, both whole sign-off runs, flat timing and the project's checks |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
 | `make handoff-check` | the hand-off views read as an integrator would |
