@@ -1,7 +1,7 @@
 # pjc_top timing ECO on the routed database
 
 set stage eco
-set stage_input route
+set stage_input balance
 set stage_modes [dict create func constraints/pjc_top/func.sdc scan_shift constraints/pjc_top/scan_shift.sdc]
 source flow/top/load.tcl
 
