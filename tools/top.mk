@@ -42,7 +42,7 @@ top-early: $(TOP_DIR)/place.odb
 	@echo "== top early sign-off"
 	$(SIGNOFF) run signoff/pjc_top.toml --early $(TOP_DIR)/place.def 2>&1 | tail -n 20
 
-# Clock tree, repair, routing, timing ECO and fill
+# Clock tree, repair, routing, the trees' balance on extracted wires, timing ECO and fill
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/place.odb $(TOP_SDC) $(TOP_FLOW)
 	$(call top_stage,cts)
 $(TOP_DIR)/repair.odb: $(TOP_DIR)/cts.odb $(TOP_SDC) $(TOP_FLOW)
@@ -51,7 +51,9 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/repair.odb $(TOP_SDC) $(TOP_FLOW)
 	$(call top_stage,grt)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/grt.odb $(TOP_FLOW)
 	$(call top_stage,route)
-$(TOP_DIR)/eco.odb: $(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_FLOW)
+$(TOP_DIR)/balance.odb: $(TOP_DIR)/route.odb $(TOP_SDC) $(TOP_FLOW) $(LANE_VIEWS)
+	$(call top_stage,balance)
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/balance.odb $(TOP_SDC) $(TOP_FLOW)
 	$(call top_stage,eco)
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/eco.odb $(TOP_SDC) $(TOP_FLOW)
 	$(call top_stage,final)
