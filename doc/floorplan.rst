@@ -912,6 +912,18 @@ mean. The estimator's and SRAMs' cells stand ahead of their gates, so that a
 gate's clock comes later and its enable, launched from the register trunk,
 keeps most of the cycle.
 
+Global routes still missed the routed wires: on the first release 1.1 layout
+the register trunk's registers came out 67 ps after the target once
+extracted, where global routing had put them 28 ps after (run record r14).
+So the balance is done again on the routed top, in a stage of its own
+between detailed routing and the timing ECO (``flow/top/balance.tcl``). It
+extracts the routed wires, measures each trunk, each tap, the two chain
+heads and the axi_clk tree at both corners, takes delay cells out of a chain
+from its source end or adds them ahead of a root, tap or head, routes the
+changed nets, extracts and measures again, in two rounds, counting the cells
+at the slow corner. The cells are ``BUFx4_ASAP7_75t_SL``, one of which with
+its wire took 25 ps at SS and 16 ps at FF as routed.
+
 In scan shift the top's mux sends scan_clk into the lane trunk, so a lane's
 ``core_clk`` and ``scan_clk`` pins see the same edge through two trunks of
 the same construction, and the lane trunk's extra mux and buffer make the

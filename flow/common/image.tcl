@@ -41,5 +41,10 @@ set resolution 0.05
 if {[info exists ::env(IMAGE_RESOLUTION)]} {
   set resolution $::env(IMAGE_RESOLUTION)
 }
-save_image -resolution $resolution $::env(IMAGE)
+# Draw only the box that IMAGE_AREA gives (x0 y0 x1 y1 in um), or the whole die
+if {[info exists ::env(IMAGE_AREA)]} {
+  save_image -resolution $resolution -area $::env(IMAGE_AREA) $::env(IMAGE)
+} else {
+  save_image -resolution $resolution $::env(IMAGE)
+}
 puts "Wrote $::env(IMAGE)"
