@@ -81,6 +81,53 @@ if {$missed} {
 } else {
   puts "eco: timing is met with the margins on the routed wires"
 }
+# Delay the lanes' core-chain scan inputs by one buffer each
+# Their ports count from the mean core_clk arrival, which a register near the mean stands for. Flat with the
+# lanes' netlists, hold then takes that register's early arrival against the late arrival of a lane's first
+# scan flop, over some 330 ps of shared trunk at FF with no reconvergence credit, so these 16 paths read
+# -0.2 to +1.3 ps at FF there (run record r15), while the top's own timing, with the lanes' views, has them
+# above its margin and repairs nothing. One buffer ahead of each lane pin gives them about 15 ps
+set block [ord::get_db_block]
+set chain_buffer BUFx4_ASAP7_75t_R
+set chain_cells {}
+set chain_nets {}
+global_route -start_incremental
+for {set k 0} {$k < 8} {incr k} {
+  foreach index {0 1} {
+    set iterm [[$block findInst u_lane$k] findITerm "scan_in\[$index\]"]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {[$box yMax] / 1000.0 + 1.0}]
+    set buffer [insert_buffer -buffer_cell $chain_buffer -load_pins [list "u_lane$k/scan_in\[$index\]"] \
+      -location [list $x $y] -buffer_name lane_chain_delay -net_name lane_chain_delay_net]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend chain_cells [$inst getName]
+    lappend chain_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $chain_cells && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach name [lsort -unique $chain_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+route_detail M2 M7 [file join $reports_dir eco.drc.rpt]
+extract_stage $stage
+set_dont_touch [get_cells $chain_cells]
+puts "eco: [llength $chain_cells] buffers ahead of the lanes' core-chain scan inputs"
+
 lift_test_controls
 puts "eco: [slew_violations] pins over their slew limit with the test controls free"
 restore_test_controls
