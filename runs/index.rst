@@ -219,3 +219,53 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      -
+   * - :doc:`r14_balance`
+     - top
+     - ``eeec914``
+     - the r12 layout with its trunks balanced on extracted wires, routed
+     - +30.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,848.8
+   * - :doc:`r14_balance`
+     - top
+     - ``eeec914``
+     - strips of 12 and 13 um, global routing
+     -
+     -
+     -
+     - 42, 3
+     -
+     -
+   * - :doc:`r14_balance`
+     - top
+     - ``eeec914``
+     - strip of 14 um, routed (six threads)
+     - +30.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 2,660.2
+   * - :doc:`r15_release`
+     - lane
+     - ``6708f2f``
+     - release 1.1, signed off (SIGNOFF PASS)
+     - +49.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3,519.0
+   * - :doc:`r15_release`
+     - top
+     - ``6708f2f``
+     - release 1.1, sign-off open on the outline goal alone
+     - +35.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,850.4
