@@ -298,7 +298,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        micron is measured on the extracted wires of a trial chain before the
        insertion is derived in :doc:`floorplan`, section "Clock trees".
      - Trial trunk timed on extracted wires (run record r10); ``make
-       check-clocks-top`` at SS, TT and FF (run record r12).
+       check-clocks-top`` at SS, TT and FF (run record r15).
    * - DR-16
      - high
      - The strip was to be chosen at global route, where the tree builder had
@@ -339,7 +339,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        the grid there names no free layer.
      - The plan names the levers (more via cuts, M7 over the SRAM clear of the
        pin band) and treats a change of M9 as an interface change.
-     - Top sign-off ``ir`` with the stated map (run record r12); the
+     - Top sign-off ``ir`` with the stated map (run record r15); the
        shifted-array analysis (run record r13).
    * - R5-1
      - high
@@ -361,7 +361,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        ``BUFx16f`` at most 120 um apart, balanced on global routes priced at
        the extracted wires' values. Balancing on extracted wires in the routed
        ECO was not built.
-     - ``make check-clocks-top`` at SS, TT and FF; run records r10 to r12.
+     - ``make check-clocks-top`` at SS, TT and FF; run records r10 to r15.
    * - R5-2
      - medium
      - The trunks are to have double width and spacing on M6 and M7. The kit
@@ -374,7 +374,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - The rule keeps the minimum width and asks for double spacing. The router
        still draws the trunks at the default width, which the floorplan page
        states.
-     - Sign-off ``drc``, run record r12.
+     - Sign-off ``drc``, run record r15.
    * - R5-3
      - high
      - The root gates stand beside the mux, where their clock pins see the edge
@@ -391,7 +391,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        gate's clock comes later by its chain and its enable keeps that much
        more of the cycle. One gate per tree stays, with its instance name. The
        root span was not shared.
-     - Top sign-off ``slack`` at SS, run record r12.
+     - Top sign-off ``slack`` at SS, run record r15.
    * - R5-4
      - high
      - The lane's shift constraints still clock both pins in phase, and the
@@ -413,7 +413,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        the top builds (run record r11). ``make check-clocks-top`` judges every
        lane's offset at SS, TT and FF.
      - Lane sign-off in ``scan_shift``; ``make top-flat-timing`` in
-       ``scan_shift``; ``make check-clocks-top``; run record r12.
+       ``scan_shift``; ``make check-clocks-top``; run record r15.
    * - R5-5
      - low
      - The sum counts the port buffer and mux (about 35 ps) and a lead of about
@@ -424,7 +424,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        nothing.
      - Taken: the lead is the mux and its buffer alone, with no delay cell on
        either trunk, so functional mode pays nothing for it.
-     - ``make check-clocks-top``, run record r12.
+     - ``make check-clocks-top``, run record r15.
    * - R5-6
      - medium
      - The five trunks part at the mux, so a path between trunks shares only
@@ -443,7 +443,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - Not changed in release 1.1: the trunks part at the root. The lost credit
        is left to the sign-off's timing.
      - Top sign-off ``slack`` at SS and FF; ``make top-flat-timing``; run
-       record r12.
+       record r15.
    * - R5-7
      - medium
      - The trunks are balanced to the lanes' pins plus the lane's latest
@@ -462,7 +462,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - The present target is kept: every trunk is balanced to the lanes' pins
        plus the lane's latest internal insertion.
      - ``make handoff-check``; ``make top-flat-timing`` (hold at FF); run
-       record r12.
+       record r15.
    * - R5-8
      - medium
      - Along the strip the top's signals run horizontally on M2, M4 and M6
@@ -498,7 +498,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - Not changed: the chains stay SLVT. ``make check-clocks-top`` reports the
        skew at SS, TT and FF, and sign-off times the paths between the trees.
      - ``make check-clocks-top`` at SS, TT and FF; sign-off ``slack``; run
-       record r12.
+       record r15.
    * - R5-10
      - low
      - The SRAM trunk is to drive the delay-matching registers near each tap,
@@ -531,7 +531,7 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        would be off by tens of ps at each corner.
      - The balance figures and the furthest flop are restated in
        :doc:`integration` from the release 1.1 layout.
-     - ``make check-clocks-top`` at SS, TT and FF, run record r12.
+     - ``make check-clocks-top`` at SS, TT and FF, run record r15.
    * - R5-13
      - low
      - Outside flat timing the top's shift constraints still clock every
@@ -546,4 +546,4 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - :doc:`integration` says that the view-based shift figures of the
        receive-side chain ports are not the block's, and flat timing judges
        them.
-     - ``make top-flat-timing`` in ``scan_shift``, run record r12.
+     - ``make top-flat-timing`` in ``scan_shift``, run record r15.

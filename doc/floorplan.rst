@@ -548,7 +548,7 @@ missed timing on the SRAMs' clock and did not close in detailed routing.
 
 The starting utilization counts the top's cells over its logic rows, which
 are the strip's rows: the channels and the east margin are under placement
-blockages. The top's cells fill 25.9% of them (run record r12), against the specification's 52%,
+blockages. The top's cells fill 25.9% of them (run record r15), against the specification's 52%,
 which stands in ``signoff/pending``. Counting the lanes and SRAMs, the core
 is 74% full.
 
@@ -746,12 +746,14 @@ so the analysis feeds every M9 strap of the site's rail under the pad at five
 points 4 um apart. A VDD pad covers one VDD strap and a VSS pad two VSS straps.
 ``scripts/bump_map.py`` writes these points into ``[power] sources`` of
 ``signoff/pjc_top.toml``. The block does not choose where the chip's array
-falls, so this map is a condition of integration. The sign-off reads 1.91% on VDD, at SRAM 0, and 1.11% on VSS with it (run record
-r12), against the top's share of 2.3%. With the array shifted by half a pitch
-in x and y, 18 whole pads fall on the die, and the same analysis, run outside
-sign-off on a copy of the configuration (``scripts/bump_map.py --shift 0.5``),
-read 2.10% on VDD and 1.76% on VSS on the grid's trial layout, which had the
-20.2 um strip of release 1.0 (run record r13).
+falls, so this map is a condition of integration. The sign-off reads 1.91% on
+VDD, at SRAM 0, and 1.11% on VSS with it (run record r15), against the top's
+share of 2.3%. With the array shifted by half a pitch in x and y, 18 whole
+pads fall on the die, and the same analysis, run outside sign-off on a copy of
+the configuration (``scripts/bump_map.py --shift 0.5``), reads 2.05% on VDD
+and 1.75% on VSS on the release layout (run record r15), and read 2.10% and
+1.76% on the grid's trial layout, which had the 20.2 um strip of release 1.0
+(run record r13).
 
 With that shifted array, the VDD bump nearest to SRAM 0 lies 32 um east of it,
 over lane 0. Over a lane, M8 is the top's only horizontal layer, and it is
@@ -923,6 +925,41 @@ from its source end or adds them ahead of a root, tap or head, routes the
 changed nets, extracts and measures again, in two rounds, counting the cells
 at the slow corner. The cells are ``BUFx4_ASAP7_75t_SL``, one of which with
 its wire took 25 ps at SS and 16 ps at FF as routed.
+
+On the release layout (run record r15) the late arrival at SS, with the 5%
+derate, at a flop of lane 0 divides as follows, flat with the lane's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Delay (ps)
+     - Arrival (ps)
+   * - port and its buffer
+     - 25.6
+     - 25.6
+   * - core_clk mux (SLVT)
+     - 38.1
+     - 63.7
+   * - root buffer
+     - 21.1
+     - 84.9
+   * - lane trunk, five stages
+     - 209.7
+     - 294.6 (lane 0's ``core_clk`` pin)
+   * - lane's clock buffer, root gate and two levels
+     - 200.2
+     - 494.8
+   * - wire to the flop
+     - 1.2
+     - 496.0
+
+The early arrival at the same flop is 420.8 ps, so the derates part the two
+by 75 ps. The lanes' pins are reached at 294 to 304 ps at SS and their own
+trees add 189 to 193 ps; the top's groups are balanced to the lanes' pins'
+mean plus the lane's latest insertion, and the furthest flop of the block, a
+top register, stands at 524 ps at SS, 16 ps inside the working target of
+540 ps (``make check-clocks-top``).
 
 In scan shift the top's mux sends scan_clk into the lane trunk, so a lane's
 ``core_clk`` and ``scan_clk`` pins see the same edge through two trunks of

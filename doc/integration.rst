@@ -11,9 +11,9 @@ lanes. The block routes on M2 to M7 and carries its supply grid up to M9. You
 place it as one macro from the views that ``make handoff`` writes, and time it
 with its Liberty views and their constraints.
 
-The figures below come from the layouts and sign-off runs of run record
-r08. Every figure that rests on the SRAM's typical-only model is an
-estimate.
+The figures below come from the layouts and sign-off runs of release 1.1
+(run record r15) where they name no other run. Every figure that rests on the
+SRAM's typical-only model is an estimate.
 
 Clocks
 ------
@@ -28,11 +28,11 @@ Clocks
      - 888.9 ps
      - The chip PLL's clock. The block's port budgets count from the mean
        arrival of ``core_clk`` at the block's own registers, so balance the
-       equalizer's tree to that insertion: 489 ps at the slow corner, 386 ps
-       at the typical and 332 ps at the fast corner in release 1.1 (526, 409
+       equalizer's tree to that insertion: 463 ps at the slow corner, 367 ps
+       at the typical and 315 ps at the fast corner in release 1.1 (526, 409
        and 343 ps in release 1.0, so a chip balanced to 1.0 must be balanced
-       again). No flop may be more than 600 ps from the pin, and the furthest
-       is 599 ps at SS (``make check-clocks-top``).
+       again; run record r15). No flop may be more than 600 ps from the pin,
+       and the furthest is 524 ps at SS (``make check-clocks-top``).
    * - ``axi_clk``
      - 1777.8 ps
      - ``core_clk`` divided by two in the chip clock unit, edge-aligned with
@@ -158,16 +158,15 @@ alternate between ``VDD`` and ``VSS``, so each rail has every other site. The
 sites lie at x = 13.33 + 50i um (i = 0 to 9) and y = 27, 77 and 127 um from the
 block's origin, ``VDD`` where i plus the row's index is even, and the analysis
 feeds each 16 um pad at five points 4 um apart along every M9 strap of its
-rail under it. With this map the top reads 1.91% on ``VDD`` and 1.11% on ``VSS``, and a lane 0.52% and
-0.50% (run record
-r12).
+rail under it. With this map the top reads 1.91% on ``VDD`` and 1.11% on
+``VSS``, and a lane 0.52% and 0.50% (run record r15).
 
 The block does not choose where your array falls, so the map is a condition
 of integration. Give the block either these bumps or the same array shifted
 by half a pitch in x and y together (25 um right and up, or 25 um left and
 down, which put the same 18 whole pads on the block). With the shifted array
-the top read 2.10% on ``VDD`` and 1.76% on ``VSS`` on the grid's trial layout
-(run record r13).
+the release layout reads 2.05% on ``VDD`` and 1.75% on ``VSS``, both at SRAM 0
+(run record r15; 2.10% and 1.76% on the grid's trial layout, run record r13).
 
 Other offsets within half a pitch are not covered. The drop is set by how far
 the nearest whole ``VDD`` pad lies from SRAM 0, at the block's west edge, and
@@ -202,14 +201,14 @@ Power
      - Value
      - Run
    * - whole block at the workload, TT, lanes and SRAMs included
-     - 222.7 mW
-     - top sign-off of r08
+     - 221.0 mW
+     - top sign-off of r15
    * - standard cells at full load, TT, SRAMs left out
-     - 146.1 mW
-     - ``make check-idle-power`` on r08
+     - 147.1 mW
+     - ``make check-idle-power`` on r15
    * - standard cells idle, clocks running and the canceller disabled
-     - 5.53 mW, 3.8% of full load, at most 12% allowed
-     - ``make check-idle-power`` on r08
+     - 4.71 mW, 3.2% of full load, at most 12% allowed
+     - ``make check-idle-power`` on r15
    * - each SRAM in the drop analysis
      - 8.7 mW, its Liberty power at the workload (6.1 mW) and the 2.5 mW
        that the specification assumes. A static drop only grows with current,
@@ -393,15 +392,15 @@ Each release bound ignores clock latency and limits the path from the reset
 port to the synchronizers of a domain to one period of that domain's clock.
 The view checks the reset pin against each clock pin with the clock's
 insertion to the synchronizer already taken off. Applied as written, the
-bound would read that insertion as slack, and ``core_rst_n`` read 202 to
-484 ps better through the view than flat at the slow corner. The view's
+bound would read that insertion as slack, and ``core_rst_n`` would read 241
+to 446 ps better through the view than flat at the slow corner. The view's
 constraints therefore split each bound by the clock that captures it and take
 off that clock's insertion at the block's synchronizers at the view's corner,
 for example:
 
 .. code-block:: tcl
 
-   set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_clocks {rx_clk7}] 457.6915
+   set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_clocks {rx_clk7}] 462.2385
 
 The insertion is the early arrival at the synchronizer's clock pin. Inside a
 lane it is the arrival at the lane's clock pin plus the lane view's latest
@@ -422,54 +421,54 @@ restated bounds are these.
      - Fast (ps)
    * - ``core_rst_n``
      - ``core_clk``
-     - 366.3
-     - 489.8
-     - 560.2
+     - 442.6
+     - 540.0
+     - 588.0
    * - ``core_rst_n``
      - ``rx_clk0``
-     - 649.6
-     - 715.6
-     - 752.2
+     - 648.3
+     - 714.5
+     - 751.3
    * - ``core_rst_n``
      - ``rx_clk1``
-     - 621.5
-     - 693.3
-     - 733.1
+     - 620.3
+     - 692.3
+     - 732.3
    * - ``core_rst_n``
      - ``rx_clk2``
-     - 595.5
-     - 672.3
-     - 715.1
+     - 593.3
+     - 670.6
+     - 713.7
    * - ``core_rst_n``
      - ``rx_clk3``
-     - 567.2
-     - 649.8
-     - 695.9
+     - 569.4
+     - 651.4
+     - 697.2
    * - ``core_rst_n``
      - ``rx_clk4``
-     - 541.3
-     - 629.1
-     - 678.2
+     - 536.9
+     - 625.8
+     - 675.5
    * - ``core_rst_n``
      - ``rx_clk5``
-     - 508.5
-     - 603.0
-     - 655.9
+     - 515.8
+     - 609.0
+     - 661.1
    * - ``core_rst_n``
      - ``rx_clk6``
-     - 486.5
-     - 585.7
-     - 641.3
+     - 484.6
+     - 584.2
+     - 640.1
    * - ``core_rst_n``
      - ``rx_clk7``
-     - 457.7
-     - 562.7
-     - 621.6
+     - 462.2
+     - 566.3
+     - 624.7
    * - ``axi_rst_n``
      - ``axi_clk``
-     - 1343.6
-     - 1450.1
-     - 1510.0
+     - 1379.0
+     - 1482.6
+     - 1540.5
 
 ``make handoff-check`` times the release of each reset at each clock flat
 and again through the view with these lines, and holds the two to the same
@@ -487,43 +486,41 @@ final layouts it gave these worst slacks.
      - View less flat (ps)
    * - ``core_rst_n``
      - slow
-     - 306.16
-     - 268.59
-     - -38.96 to -37.11
+     - 315.12
+     - 276.24
+     - -39.20 to -37.98
    * - ``core_rst_n``
      - typical
-     - 462.26
-     - 433.31
-     - -29.23 to -27.26
+     - 467.93
+     - 438.06
+     - -31.90 to -29.35
    * - ``core_rst_n``
      - fast
-     - 553.44
-     - 527.76
-     - -25.88 to -21.78
+     - 553.67
+     - 527.63
+     - -33.46 to -25.70
    * - ``axi_rst_n``
      - slow
-     - 1669.07
-     - 1664.48
-     - -4.59
+     - 1647.63
+     - 1642.80
+     - -4.83
    * - ``axi_rst_n``
      - typical
-     - 1705.15
-     - 1701.99
-     - -3.16
+     - 1690.21
+     - 1686.93
+     - -3.29
    * - ``axi_rst_n``
      - fast
-     - 1723.76
-     - 1721.25
-     - -2.51
+     - 1713.38
+     - 1710.80
+     - -2.58
 
 Open items
 ----------
 
-* The design is not signed off. The top's sign-off fails the skew of its
-  two core_clk port registers (59.8 ps at SS against 44.4 ps), its outline is
-  70,598 um2 against at most 67,500 um2, and its starting utilization
-  25.9% against 52%; all stand among the sign-off's pending items with
-  their figures.
+* The design is not signed off. The top's outline is 70,598 um2 against at
+  most 67,500 um2, and its starting utilization 25.9% against 52%; both stand
+  among the sign-off's pending items with their figures.
 * Exceptions that end inside the block are left out of the timing views
   (see "Exceptions in the timing views"). The reset release bounds are
   restated by clock and are up to about 39 ps stricter than flat timing,
