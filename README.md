@@ -8,17 +8,14 @@ lanes, each on its own clock, measures the phase drift of a pilot tone at
 eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 128x64 two-port SRAMs.
 
-![Floorplan of the routed top: the eight lanes, the SRAMs beside them and the top's logic in the north strip](runs/img/pjc_top_floorplan.png)
+![The routed top of release 1.1: the eight lanes, the SRAMs in the channels beside them and the top's logic in the north strip, with the grid left out](runs/img/r15_top_final.png)
 
 **The design is not signed off.** Release 1.1 (run record
-[r12](runs/r12_release.rst)) was built from a clean checkout of commit
-`d5fb8e2`. The lane's whole sign-off gives SIGNOFF PASS. The top's gives
-SIGNOFF FAIL on one item, the skew of its two core_clk port registers at SS
-and TT, and its outline goal is open. The project's clock check fails the
-core_clk skew across the hierarchy (128 ps at SS against 100 ps). All stand
-in `signoff/pending` with the top's starting utilization. Some checks of the
-release run had not finished when this commit was made; the README says
-which.
+[r15](runs/r15_release.rst)) was built from a clean checkout of commit
+`6708f2f`. The lane's whole sign-off gives SIGNOFF PASS. The top's gives
+SIGNOFF OPEN: every check passes and its outline goal is open (70,598 um2
+against 67,500 um2). Every project check passes except the top's starting
+utilization (25.9% against 52%). Both stand in `signoff/pending`.
 
 ## Release 1.1
 
@@ -29,35 +26,40 @@ which stays buildable from its commit) and changes the implementation:
   buffers from the core_clk mux, its buffer and the two root gates, with the
   tree builder adding only the local trees below their taps
   ([doc/floorplan.rst](doc/floorplan.rst), "Clock trees"; run records
-  [r10](runs/r10_trunk.rst) and [r11](runs/r11_strip.rst)).
+  [r10](runs/r10_trunk.rst) and [r11](runs/r11_strip.rst)). A stage between
+  detailed routing and the timing ECO balances the trunks, their taps and the
+  chain heads again on the routed top's extracted wires
+  ([r14](runs/r14_balance.rst)): the core_clk insertion is 524 ps at SS and
+  the skew across the hierarchy 54 ps (599 ps and 128 ps on the first build
+  of this release, [r12](runs/r12_release.rst)).
 - The lanes' scan-shift clock offset is a boundary budget (45 ps within 25 ps
   at every corner) that the top builds and `make check-clocks-top` judges,
   and shift alone now needs 97 hold cells in the lane instead of 481
   (`make check-hold-cells-lane`).
 - The lanes' chain ports stand on the north edge above their lanes, and the
   strip is 15 um instead of 20.2 um (die 70,598 um2 instead of 73,029 um2).
+  12 and 13 um overflowed at global routing, and 14 um met the clock targets
+  with nothing in hand ([r14](runs/r14_balance.rst)).
 - The top's grid has M7 straps over the lanes and M5 straps in the channels
-  for a shifted bump array ([r13](runs/r13_grid.rst)).
+  for a shifted bump array ([r13](runs/r13_grid.rst)); with the array moved
+  by half a pitch the release layout reads 2.05% on VDD and 1.75% on VSS.
 - The timing views restate the reset release bounds by clock, and
   `make handoff-check` compares them with flat timing.
+- The lanes' core-chain scan inputs take one buffer each at the top's ECO,
+  which flat timing across the hierarchy needed for hold at FF
+  ([r15](runs/r15_release.rst)).
 
 Open, with their figures:
 
-- the top's core_clk port register skew, 59.8 ps at SS and 48.3 ps at TT
-  against 44.4 ps (sign-off `clocks`);
-- the core_clk skew across the hierarchy, 128 ps at SS and 105 ps at TT
-  against the specification's 100 ps (`make check-clocks-top`);
 - the top's outline, 70,598 um2 against at most 67,500 um2;
-- the top's starting utilization, 25.9% against 52%;
-- the working targets of the core_clk distribution: insertion 599 ps at SS
-  against 540 ps, skew 128 ps against 60 ps.
+- the top's starting utilization, 25.9% against 52%.
 
 `signoff run --release` was not run, because items are pending.
 
 ## Targets and results
 
-Figures come from the release run on commit `d5fb8e2` (run record
-[r12](runs/r12_release.rst)). Every figure that involves the SRAMs rests on
+Figures come from the release run on commit `6708f2f` (run record
+[r15](runs/r15_release.rst)). Every figure that involves the SRAMs rests on
 their typical-only timing view and their assumed power, so those are
 estimates.
 
@@ -65,24 +67,24 @@ estimates.
 |---|---|---|---|
 | Throughput | 64 samples per cycle | 64 | top sign-off |
 | Lane setup, SS, both modes | >= 0 | +49.7 ps | lane sign-off |
-| Lane hold, FF, both modes | >= 0 | +7.6 ps | lane sign-off |
-| Top setup, SS, both modes | >= 0 | +35.3 ps | top sign-off |
-| Top hold, FF, both modes | >= 0 | +8.2 ps | top sign-off |
-| Flat timing across the hierarchy | >= 0 | setup +35.3 ps at SS, hold 0.0 ps at FF (func); scan_shift setup +6.17 ns at SS, hold +9.0 ps at FF | `make top-flat-timing` |
-| core_clk insertion, block pin to any flop | <= 600 ps (working target 540 ps) | 599 ps at SS, 472 ps at TT (FF not measured at landing); over the working target at SS | `make check-clocks-top` |
-| core_clk skew across the hierarchy | <= 100 ps (working target 60 ps) | 128 ps at SS, 105 ps at TT (miss) | `make check-clocks-top` |
-| core_clk skew at the top's port registers | <= 44.4 ps about their mean | 59.8 ps at SS, 48.3 ps at TT (miss), 41.8 ps at FF | top sign-off |
-| core_clk skew within a lane | <= 80 ps | 14 ps at SS | `make check-clocks-top` |
-| Scan shift offset at each lane's pins | 45 ps within 25 ps | not measured on the release layout at landing | `make check-clocks-top` |
+| Lane hold, FF, both modes | >= 0 | +7.6 ps (scan shift +9.4 ps) | lane sign-off |
+| Top setup, SS, both modes | >= 0 | +35.2 ps | top sign-off |
+| Top hold, FF, both modes | >= 0 | +9.0 ps | top sign-off |
+| Flat timing across the hierarchy | >= 0 | setup +35.2 ps at SS, hold +9.0 ps at FF (func); scan_shift setup +6.14 ns at SS, hold +9.0 ps at FF | `make top-flat-timing` |
+| core_clk insertion, block pin to any flop | <= 600 ps (working target 540 ps) | 524 ps at SS, 417 ps at TT, 359 ps at FF | `make check-clocks-top` |
+| core_clk skew across the hierarchy | <= 100 ps (working target 60 ps) | 54 ps at SS, 50 ps at TT, 49 ps at FF | `make check-clocks-top` |
+| core_clk skew at the top's port registers | <= 44.4 ps about their mean | 25.8 ps at SS, 22.6 ps at TT, 20.6 ps at FF | top sign-off |
+| core_clk skew within a lane | <= 80 ps | 14 ps at SS, 11 ps at TT, 10 ps at FF | `make check-clocks-top` |
+| Scan shift offset at each lane's pins | 45 ps within 25 ps | 58 to 66 ps at SS, 43 to 50 ps at TT, 36 to 42 ps at FF | `make check-clocks-top` |
 | Hold cells that scan shift alone needs, lane | <= 150 | 97 (functional mode 516) | `make check-hold-cells-lane` |
-| rx_clk insertion from the lane pin | <= 250 ps | 220 ps at SS | `make check-clocks-top` |
-| Gray buses, launch to first synchronizer flop | <= 700 ps | the lane's buses 242 ps (write) and 270 ps (read) at SS; the top's flat buses not measured at landing | `make check-gray-top` |
-| Gray buses, bit spread | <= 120 ps | 12 ps at SS in the lane | `make check-gray-top` |
-| Idle standard-cell power | <= 12% of full load | not measured on the release layout at landing | `make check-idle-power`, `make check-idle-power-lane` |
-| SLVT share | <= 32% of cells | 4.1% in all; top 13.2%, lane 2.9% | `make check-slvt` |
-| Static IR drop, one 50 um bump array with alternating rails | lane 0.7%, top 2.3% | lane 0.52% VDD, 0.50% VSS; top 1.91% VDD, 1.11% VSS | lane and top sign-off |
+| rx_clk insertion from the lane pin | <= 250 ps | 220 to 222 ps at SS | `make check-clocks-top` |
+| Gray buses, launch to first synchronizer flop | <= 700 ps | 242 ps (write) and 270 ps (read) at SS on each of the 16 buses, flat | `make check-gray-top` |
+| Gray buses, bit spread | <= 120 ps | 12 ps at SS | `make check-gray-top` |
+| Idle standard-cell power | <= 12% of full load | top 3.2%, lane 2.6% | `make check-idle-power`, `make check-idle-power-lane` |
+| SLVT share | <= 32% of cells | 4.2% in all; top 13.3%, lane 2.9% | `make check-slvt` |
+| Static IR drop, one 50 um bump array with alternating rails | lane 0.7%, top 2.3% | lane 0.52% VDD, 0.50% VSS; top 1.91% VDD, 1.11% VSS (array moved by half a pitch: 2.05% and 1.75%, outside sign-off) | lane and top sign-off |
 | Lane outline | <= 6,050 um2 | 6,046.6 um2 | lane sign-off |
-| Top outline | <= 67,500 um2 | 70,598 um2 (miss) | top sign-off, [r11](runs/r11_strip.rst) |
+| Top outline | <= 67,500 um2 | 70,598 um2 (miss) | top sign-off, [r14](runs/r14_balance.rst) |
 | Lane starting utilization | 58% | 57.6% | `make check-utilization` |
 | Top starting utilization | 52% | 25.9% (miss) | `make check-utilization` |
 | Scan shift through every chain | intact | lane 4 chains, 5,073 flops; top 35 chains, 42,931 flops | `make check-scan-lane check-scan-top` |
@@ -92,7 +94,9 @@ estimates.
 
 The timing checks run at the slow, typical and fast corners, one corner a
 run; the table gives the slow corner, where every figure is largest, and the
-fast corner for hold. The core_clk insertion divides at the lane pins into the top's trunks, which reach the lane pins 295 to 306 ps after the block pin at SS, and the lanes' own trees, 189 to 193 ps.
+fast corner for hold. The core_clk insertion divides at the lane pins into
+the top's trunks, which reach the lane pins 294 to 304 ps after the block pin at
+SS, and the lanes' own trees, 189 to 193 ps.
 
 ## Status
 
@@ -108,36 +112,35 @@ Done:
   coverage and mutant checks, with root clock gate checkers on the idle runs
   in the project's bench scripts. Four-state reset check.
 - Constraints, synthesis, floorplan, power grid, scan, placement, designed
-  clock trunks, routing, ECO and GDS of both levels, with spare cells at both.
-- Whole sign-off of both levels: lane SIGNOFF PASS; top SIGNOFF FAIL on the
-  port register skew, with the outline goal open.
+  clock trunks balanced on extracted wires, routing, ECO and GDS of both
+  levels, with spare cells at both.
+- Whole sign-off of both levels: lane SIGNOFF PASS; top SIGNOFF OPEN on its
+  outline goal alone.
 - The project's own checks in `scripts/`, the hand-off views (`make
   handoff`, checked by `make handoff-check`), and the review of the changed
   clock plan (findings DR-15 to DR-19 and R5-1 to R5-13 in
   [doc/design_review.rst](doc/design_review.rst)).
 - Release 1.0 ([r09](runs/r09_release.rst)) and release 1.1
-  ([r12](runs/r12_release.rst)), each built from a clean checkout.
+  ([r15](runs/r15_release.rst)), each built from a clean checkout; the first
+  build of release 1.1 ([r12](runs/r12_release.rst)) is superseded.
 
 Open:
 
-- The top's two core_clk port registers, the heads of chains 32 and 33,
-  stand 120 ps apart at SS in different taps' local trees, where the balance
-  on global routes saw 18 ps. A balance of the taps on the extracted wires of
-  the routed top, as a scripted ECO stage, is the fix that was not built.
-- The top's outline: 70,598 um2 against 67,500 um2. An 11 um strip
-  overflowed at global routing and 13 um routed with 121 ps of clock skew, so
-  15 um is the smallest strip that meets every clock limit
-  ([r11](runs/r11_strip.rst)).
+- The top's outline: 70,598 um2 against 67,500 um2. No floorplan at the
+  outline's 8.35 um strip routed ([r07](runs/r07_top_outline.rst)); with
+  the present grid 12 and 13 um overflowed at global routing and 14 um kept
+  no margin on the clock targets, so the strip is 15 um
+  ([r14](runs/r14_balance.rst)).
 - The top's starting utilization, 25.9% of its logic rows (the strip's)
   against 52%.
-- The working targets of the designed trunks, 540 ps and 60 ps at SS, are
-  missed on the release layout, 599 ps and 128 ps at SS, where the 15 um attempt t8 of run record r11 reached 528 ps and 73 ps; the skew also breaks the specification's 100 ps at SS and TT.
 - Weaknesses found by review and kept as they are: the 13-tap derivative
   carries one unused neighbor sample a side (16 wrap flops, 112 neighbor
   wires); the wrap nets' repeaters stand in the south margin, off the M6 and
   M7 that the nets are kept to (they meet timing); the router draws the
   trunks at the default width; the trunks part at the root, so paths between
-  trees keep little reconvergence credit; the idle check does not look behind
+  trees keep little reconvergence credit (flat timing showed it on the
+  lanes' core-chain scan inputs, which now take a buffer each at the top's
+  ECO, [r15](runs/r15_release.rst)); the idle check does not look behind
   each top gate on the final netlist. See
   [doc/design_review.rst](doc/design_review.rst).
 - Mutants that the sign-off's bench cannot catch: two change only the root
@@ -145,9 +148,9 @@ Open:
   `tests/run_lane_bench.sh`, which the sign-off's bench may not run; the
   others are listed with their reasons in [tb/README.rst](tb/README.rst).
 - Bump arrays: the stated map and the array shifted by half a pitch in x and
-  y pass; on the grid's trial layout two other offsets read 2.40% and 2.68%
-  on VDD at SRAM 0 ([r13](runs/r13_grid.rst)), and the shifted maps were not
-  analyzed on the release 1.1 layout.
+  y pass on the release layout; on the grid's trial layout two other offsets
+  read 2.40% and 2.68% on VDD at SRAM 0 ([r13](runs/r13_grid.rst)) and were
+  not analyzed on the release layout.
 
 ## Using the repository
 
