@@ -15,7 +15,9 @@ eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 `6708f2f`. The lane's whole sign-off gives SIGNOFF PASS. The top's gives
 SIGNOFF OPEN: every check passes and its outline goal is open (70,598 um2
 against 67,500 um2). Every project check passes except the top's starting
-utilization (25.9% against 52%). Both stand in `signoff/pending`.
+utilization (25.9% against 52%), which `make check-utilization` and the
+utilization line of `make check-floorplan-top` report. Both stand in
+`signoff/pending`.
 
 ## Release 1.1
 
