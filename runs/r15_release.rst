@@ -30,8 +30,8 @@ share the port, the mux and four trunk stages, but a port's reference earns
 no reconvergence credit, so the 5% derates on some 330 ps of clock path stand
 between them. The lane's own timing sees only its own tree there, and the
 top's timing, with the lanes as views, had these paths above its 35 ps repair
-margin, so neither repaired them. The first build of this release had the
-worst of them at 0.0 ps.
+margin, so neither repaired them. The first build of this release read
+0.0 ps of flat hold at FF in functional mode; its path was not recorded.
 
 Fix: one ``BUFx4_ASAP7_75t_R`` ahead of each lane's two core-chain
 ``scan_in`` pins, placed and routed in the top's ECO stage (commit
