@@ -29,8 +29,8 @@ capturing flop (331.3 ps at ``u_lane0/u_filter.est_q[8]``): the two clock paths
 share the port, the mux and four trunk stages, but a port's reference earns
 no reconvergence credit, so the 5% derates on some 330 ps of clock path stand
 between them. The lane's own timing sees only its own tree there, and the
-top's timing, with the lanes as views, had these paths above its 35 ps repair
-margin, so neither repaired them. The first build of this release read
+top's timing, with the lanes as views, does not see the lanes' clock paths
+behind their pins; neither repair touched these paths. The first build of this release read
 0.0 ps of flat hold at FF in functional mode; its path was not recorded.
 
 Fix: one ``BUFx4_ASAP7_75t_R`` ahead of each lane's two core-chain

@@ -85,8 +85,9 @@ if {$missed} {
 # Their ports count from the mean core_clk arrival, which a register near the mean stands for. Flat with the
 # lanes' netlists, hold then takes that register's early arrival against the late arrival of a lane's first
 # scan flop, over some 330 ps of shared trunk at FF with no reconvergence credit, so these 16 paths read
-# -0.2 to +1.3 ps at FF there (run record r15), while the top's own timing, with the lanes' views, has them
-# above its margin and repairs nothing. One buffer ahead of each lane pin gives them about 15 ps
+# -0.2 to +1.3 ps at FF there (run record r15). The top's own timing, with the lanes as views, does not see
+# the lanes' clock paths behind their pins, and its repair left them so. One buffer ahead of each lane pin gives
+# them about 15 ps
 set block [ord::get_db_block]
 set chain_buffer BUFx4_ASAP7_75t_R
 set chain_cells {}
