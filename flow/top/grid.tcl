@@ -238,6 +238,41 @@ foreach net_name {VDD VSS} {
 }
 puts "grid: $dropped M6 pieces left without a via dropped"
 
+# Drop the short M5 straps that the grid generator adds at the core's east edge, below the lane row's middle
+# They stand in the east margin beside the full-height pair there, on the tracks where lane 7's east inputs
+# climb to their pins, and the full-height pair reaches the same rails
+set row_east [lindex [lsort -integer [lmap lane $lane_boxes { $lane xMax }]] end]
+set row_middle [expr {([lindex [lsort -integer [lmap lane $lane_boxes { $lane yMin }]] 0] + $lane_top) / 2}]
+set stubs 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set spans {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+      if {[$box xMin] >= $row_east && [$box yMax] < $row_middle} {
+        lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        odb::dbSBox_destroy $box
+        incr stubs
+      }
+    }
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [lindex [via_layer_names $box] 1] ni {M3 M4 M5}} continue
+      if {![$box isVia] && [[$box getTechLayer] getName] ni {M3 M4}} continue
+      foreach span $spans {
+        if {[within_cut $box {*}$span]} {
+          lappend doomed $box
+          break
+        }
+      }
+    }
+    foreach box $doomed {
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "grid: $stubs short M5 straps dropped from the east margin"
+
 # Check that each supply is one piece that reaches every cell, SRAM and lane
 check_power_grid -net VDD
 check_power_grid -net VSS
