@@ -290,7 +290,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # A trunk's root cells move all its taps alike, so the root takes the mean over the taps and the taps the rest
   foreach name {register estimator sram} column {1 2 3} {
     set gaps [lmap corner {slow fast} {
-      expr {[dict get $state target $corner] - [dict get $state $name mean $corner]}
+      expr {[dict get $state target $corner] - [dict get $trunk_lead $name $corner] - \
+        [dict get $state $name mean $corner]}
     }]
     set root_pin [[$block findInst [dict get {register register_trunk_1 estimator u_est_gate.u_icg
       sram u_ram_gate.u_icg} $name]] findITerm [dict get {register A estimator CLK sram CLK} $name]]
@@ -306,8 +307,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set made 0
       if {[llength $group]} {
         set tap_gaps [lmap corner {slow fast} index {0 1} {
-          expr {[dict get $state target $corner] - [lindex [dict get $state $name taps_mean $corner] $k] \
-            - [lindex $root_shift $index]}
+          expr {[dict get $state target $corner] - [dict get $trunk_lead $name $corner] \
+            - [lindex [dict get $state $name taps_mean $corner] $k] - [lindex $root_shift $index]}
         }]
         set tap_input [[net_driver [$block findNet $tap]] findITerm A]
         lassign [[$tap_input getInst] getLocation] x y

@@ -217,7 +217,8 @@ report_trunk global_route
 # Balance the trunks on global routes
 # Each tap of the register, estimator and SRAM trunks gets delay cells until its registers meet the latest
 # tap's mean. Each trunk then gets them at its root until its registers' mean reaches the lanes' pins plus the
-# lane's latest internal insertion, so no top register launches into a lane ahead of the latest lane's mean.
+# lane's latest internal insertion, less the trunk's lead, so no top register launches into a lane ahead of the
+# latest lane's mean.
 # The estimator's and SRAMs' cells stand ahead of their gates, so that each gate's clock comes later and its
 # enable, launched from the register trunk, keeps most of the cycle
 set lane_pins [get_pins u_lane*/core_clk]
@@ -260,7 +261,8 @@ foreach name {register estimator sram} {
   set root_pin [[$block findInst [dict get {register register_trunk_1 estimator u_est_gate.u_icg
     sram u_ram_gate.u_icg} $name]] findITerm [dict get {register A estimator CLK sram CLK} $name]]
   set result [delay_until_closed $root_pin {corner {
-    expr {[group_mean $::lane_pins $corner] + [dict get $::lane_latency $corner] - [group_mean $::group $corner]}
+    expr {[group_mean $::lane_pins $corner] + [dict get $::lane_latency $corner] - \
+      [dict get $::trunk_lead $::name $corner] - [group_mean $::group $corner]}
   }} $delay_buffer $delay_step [root_chain [dict get {register 1 estimator 2 sram 3} $name]] $root_chain_step \
     ${name}_delay]
   puts [format "cts: %d delay buffers ahead of the %s trunk, %.1f ps (slow) and %.1f ps (fast) short of the target" \

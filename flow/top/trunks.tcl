@@ -1,5 +1,12 @@
 # pjc_top clock trunks
 
+# Lead of each trunk on the clock target, in ps at each corner
+# Lane k launches its dm_wdata words about 215 ps after its core_clk pin at FF, and the SRAM needs 50 ps of
+# hold. With the SRAMs' clock at the target every one of those paths came within the ECO's hold margin, and
+# their hold buffers need rows, which the pin gaps beside the SRAMs do not have. The SRAM trunk therefore runs
+# ahead; the address and enable paths into the SRAMs kept more than 100 ps of setup at SS without it
+set trunk_lead [dict create register {slow 0.0 fast 0.0} estimator {slow 0.0 fast 0.0} sram {slow 45.0 fast 30.0}]
+
 # Return a new placed cell at a point in um, its input on one net and its output on a new net
 proc trunk_cell {master name net x y} {
   set block [ord::get_db_block]
