@@ -27,7 +27,8 @@ top-cts: $(TOP_DIR)/repair.odb
 top-route: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
-top-images: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/cts.png $(TOP_DIR)/6_final.png
+top-images: $(TOP_DIR)/floorplan.png $(TOP_DIR)/place.png $(TOP_DIR)/cts.png $(TOP_DIR)/6_final.png \
+  $(TOP_DIR)/6_final_cells.png
 
 # Continuous integration: through placement of the top on the lane's views, then the early sign-off
 ci-top: top-place
@@ -45,6 +46,16 @@ $(TOP_DIR)/%.png: $(TOP_DIR)/%.odb flow/common/image.tcl
 	  $(OPENROAD) -no_splash -exit flow/common/image.tcl > $(TOP_DIR)/logs/$*.image.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/$*.image.log; exit 1; }
 	@tail -n 1 $(TOP_DIR)/logs/$*.image.log
+
+# Picture of the final top for the release note, with the grid, the supply pins, the signal wires and the fill
+# left out, so that the lanes, the SRAMs and the cells of the strip and channels show
+$(TOP_DIR)/6_final_cells.png: $(TOP_DIR)/6_final.odb flow/common/image.tcl
+	@echo "== top picture of the final cells"
+	@DEF=$(TOP_DIR)/6_final.def IMAGE=$@ IMAGE_RESOLUTION=0.25 HIDE_GRID=1 HIDE_WIRES=1 HIDE_FILL=1 QT_QPA_PLATFORM=offscreen \
+	  BLOCK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_LANE_VIEWS)/pjc_lane.lef" \
+	  $(OPENROAD) -no_splash -exit flow/common/image.tcl > $(TOP_DIR)/logs/6_final_cells.image.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/6_final_cells.image.log; exit 1; }
+	@tail -n 1 $(TOP_DIR)/logs/6_final_cells.image.log
 
 # GDS of the top, streamed by KLayout from the final DEF with the kit's cells and the lane's own GDS
 # The SRAM has no layout in the kit, so its cell alone may stay empty. Paths are absolute, because the reader

@@ -17,11 +17,17 @@ if {[info exists ::env(BLOCK_LEFS)]} {
 read_def $::env(DEF)
 
 # Leave out the power grid when HIDE_GRID is set, so that the cells and blocks show
+# The supply ports' pins go too, because the top's M9 pins lie over the whole die at the straps' pitch
 if {[info exists ::env(HIDE_GRID)] && $::env(HIDE_GRID)} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
     }
   }
 }
@@ -32,6 +38,15 @@ if {[info exists ::env(HIDE_WIRES)] && $::env(HIDE_WIRES)} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Leave out the fill and decap cells when HIDE_FILL is set, so that the logic shows among them
+if {[info exists ::env(HIDE_FILL)] && $::env(HIDE_FILL)} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
     }
   }
 }
