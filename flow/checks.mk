@@ -15,20 +15,25 @@ CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_
 SRAM_MODEL := tb/fakeregfile_128x64.sv
 
 # Stages that the checks read
-# The floorplan check runs on the placed layouts in CI; the others take the final ones.
+# The floorplan check runs on the placed layouts, in CI on them alone; in make checks it takes the wires from the
+# final ones. The others take the final ones.
 LANE_PLACED ?= 3_3_place
 LANE_STITCHED ?= 3_2_stitch
 LANE_FINAL ?= 6_final
 TOP_PLACED ?= place
 TOP_FINAL ?= 6_final
 
-.PHONY: help-checks checks check-floorplan-lane check-floorplan-top check-utilization check-slvt \
+.PHONY: help-checks checks check-floorplan-lane check-floorplan-top check-floorplan-lane-routed \
+  check-floorplan-top-routed check-utilization check-slvt \
   check-scan-lane check-scan-top check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power \
   check-idle-power-lane
 
 help-checks:
 	@echo "make check-floorplan-lane  placed lane against the floorplan and scan targets"
 	@echo "make check-floorplan-top   placed top against the floorplan and scan targets"
+	@echo "                           (both without routes: their signal routes are not judged)"
+	@echo "make check-floorplan-lane-routed, check-floorplan-top-routed"
+	@echo "                           the same, with the signal routes judged on the final layout"
 	@echo "make check-utilization     starting utilization of both levels"
 	@echo "make check-slvt            share of SLVT cells, per level and in all"
 	@echo "make check-scan-lane       scan shift through every chain of the final lane"
@@ -40,19 +45,31 @@ help-checks:
 	@echo "make check-idle-power      idle standard-cell power against full load"
 	@echo "make check-idle-power-lane the same for the lane alone, over its own windows"
 
-checks: check-floorplan-lane check-floorplan-top check-utilization check-slvt check-scan-lane check-scan-top \
-  check-scan-enable-lane check-hold-cells-lane check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power
+checks: check-floorplan-lane-routed check-floorplan-top-routed check-utilization check-slvt check-scan-lane \
+  check-scan-top check-scan-enable-lane check-hold-cells-lane check-gray-lane check-clocks-lane check-gray-top \
+  check-clocks-top check-idle-power
 
 # Floorplan and scan targets
 LANE_FLOORPLAN_ARGS = --synth $(LANE_DIR)/1_synth.v --lef $(KIT_LEFS) --flow $(wildcard flow/lane/*.tcl)
 TOP_FLOORPLAN_ARGS = --synth $(TOP_DIR)/synth/1_synth.v --lef $(KIT_LEFS) $(SRAM_LEF) $(LANE_DIR)/views/pjc_lane.lef \
   --flow $(wildcard flow/top/*.tcl)
 
+# A placed layout has no wires, so the layers of the signal routes are judged on the final layout, which only the
+# -routed targets read; the placed-only targets, as CI runs them, print that item as not judged.
 check-floorplan-lane: $(LANE_DIR)/$(LANE_PLACED).odb $(LANE_DIR)/1_synth.v
 	@$(PYTHON) scripts/check_floorplan.py lane --def $(LANE_DIR)/$(LANE_PLACED).def $(LANE_FLOORPLAN_ARGS)
 
 check-floorplan-top: $(TOP_DIR)/$(TOP_PLACED).odb $(TOP_DIR)/synth/1_synth.v $(LANE_DIR)/views/pjc_lane.lef
 	@$(PYTHON) scripts/check_floorplan.py top --def $(TOP_DIR)/$(TOP_PLACED).def $(TOP_FLOORPLAN_ARGS)
+
+check-floorplan-lane-routed: $(LANE_DIR)/$(LANE_PLACED).odb $(LANE_DIR)/$(LANE_FINAL).odb $(LANE_DIR)/1_synth.v
+	@$(PYTHON) scripts/check_floorplan.py lane --def $(LANE_DIR)/$(LANE_PLACED).def \
+	  --routed-def $(LANE_DIR)/$(LANE_FINAL).def $(LANE_FLOORPLAN_ARGS)
+
+check-floorplan-top-routed: $(TOP_DIR)/$(TOP_PLACED).odb $(TOP_DIR)/$(TOP_FINAL).odb $(TOP_DIR)/synth/1_synth.v \
+  $(LANE_DIR)/views/pjc_lane.lef
+	@$(PYTHON) scripts/check_floorplan.py top --def $(TOP_DIR)/$(TOP_PLACED).def \
+	  --routed-def $(TOP_DIR)/$(TOP_FINAL).def $(TOP_FLOORPLAN_ARGS)
 
 check-utilization: $(LANE_DIR)/$(LANE_PLACED).odb $(TOP_DIR)/$(TOP_PLACED).odb
 	@status=0; \

@@ -27,6 +27,7 @@ class Report:
         self.title = title
         self.passed = 0
         self.failed = 0
+        self.not_judged = 0
 
     def result(self, name, good, text):
         print(f"{'PASS' if good else 'FAIL'} {name}: {text}", flush=True)
@@ -35,8 +36,17 @@ class Report:
         else:
             self.failed += 1
 
+    def skip(self, name, text):
+        # An item that these inputs cannot judge: neither a pass nor a failure
+        print(f"NOT JUDGED {name}: {text}", flush=True)
+        self.not_judged += 1
+
     def note(self, text):
         print(f"  {text}", flush=True)
+
+    def summary(self):
+        text = f"{self.title}: {self.passed} passed, {self.failed} failed"
+        return text + (f", {self.not_judged} not judged" if self.not_judged else "")
 
 
 def layer_top(library, text):
@@ -549,8 +559,10 @@ def check_scan(report, level, design, library, settings):
 
 
 # Routing layers
+# The settings and the pins are read from the placed layout, the wires from the routed one (routed, None when no
+# routed layout is given): a placement has no wires, so it cannot pass or fail the signal routes.
 
-def check_layers(report, level, design, library, settings):
+def check_layers(report, level, design, library, settings, routed, routed_path):
     limit = library.layer_index(TARGETS[level]["top_layer"])
     ranges = []
     for args in settings.calls("set_routing_layers"):
@@ -570,12 +582,23 @@ def check_layers(report, level, design, library, settings):
         report.result("routing layer settings", highest <= limit,
                       f"{', '.join(sorted(set(ranges)))}: highest M{highest} (limit {TARGETS[level]['top_layer']})")
 
-    routed = [(net.name, layer) for net in design.nets.values() for layer in net.layers
-              if library.layer_index(layer) > limit]
-    wired = sum(1 for net in design.nets.values() if net.layers)
-    report.result("signal routes", not routed,
-                  f"{wired} routed nets, {len(routed)} above {TARGETS[level]['top_layer']}"
-                  + (f" (first {routed[0][0]} on {routed[0][1]})" if routed else ""))
+    if routed is None:
+        report.skip("signal routes", "no routed layout given (--routed-def), and a placement has no wires "
+                    "to judge")
+    else:
+        high = [(net.name, layer) for net in routed.nets.values() for layer in sorted(net.layers)
+                if library.layer_index(layer) > limit]
+        wired = sum(1 for net in routed.nets.values() if net.layers)
+        signal = sum(1 for net in routed.nets.values() if net.layers and net.use == "SIGNAL")
+        if not signal:
+            report.result("signal routes", False, f"{routed_path} routes no signal net ({wired} routed nets "
+                          f"of {len(routed.nets)}): a routed layout without wires is a broken input")
+        else:
+            nets = len({name for name, _ in high})
+            report.result("signal routes", not high,
+                          f"{wired} routed nets in {routed_path}, {nets} of them with wires above "
+                          f"{TARGETS[level]['top_layer']}"
+                          + (f" (first {high[0][0]} on {high[0][1]})" if high else ""))
     high_pins = [p.name for p in design.pins.values()
                  if p.use not in ("POWER", "GROUND") and (not p.layer or library.layer_index(p.layer) > limit)]
     report.result("signal pin layers", not high_pins,
@@ -590,9 +613,12 @@ def check_layers(report, level, design, library, settings):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets")
+    parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets, and "
+                                     "its routed layout's wires to the layer limit")
     parser.add_argument("level", choices=sorted(TARGETS))
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--routed-def", help="routed DEF of the same design, whose wires the signal routes item "
+                        "judges; without it that item is not judged")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", nargs="+", required=True, help="the level's flow scripts and settings")
@@ -601,7 +627,11 @@ def main():
 
     level = args.level
     report = Report(f"check_floorplan {level}")
-    print(f"{report.title}: reading {args.def_file}", flush=True)
+    # The routed layout is read only when the layers are checked
+    routed_def = args.routed_def if not args.only or "layers" in args.only else None
+    print(f"{report.title}: reading {args.def_file}" + (f", wires from {routed_def}" if routed_def else ""),
+          flush=True)
+    routed = None
     try:
         library = layout_text.read_lef(args.lef)
         design = layout_text.read_def(args.def_file, library)
@@ -614,9 +644,15 @@ def main():
         unknown = sorted({c.master for c in design.components.values() if c.master not in library.macros})
         if unknown:
             raise layout_text.ParseError(f"no LEF defines {', '.join(unknown[:5])}")
+        if routed_def:
+            routed = layout_text.read_def(routed_def, library)
+            if "NETS" not in routed.sections:
+                raise layout_text.ParseError(f"{routed_def} has no NETS section")
+            if routed.name != design.name:
+                raise layout_text.ParseError(f"{routed_def} is a layout of {routed.name}, not {design.name}")
     except (OSError, KeyError, ValueError, layout_text.ParseError) as error:
         report.result("inputs", False, str(error))
-        print(f"{report.title}: {report.passed} passed, {report.failed} failed")
+        print(report.summary())
         return 1
 
     sections = [
@@ -624,7 +660,7 @@ def main():
         ("keep-outs", lambda: check_keepouts(report, level, design, library, settings)),
         ("pins", lambda: check_pins(report, level, design, library)),
         ("scan", lambda: check_scan(report, level, design, library, settings)),
-        ("layers", lambda: check_layers(report, level, design, library, settings)),
+        ("layers", lambda: check_layers(report, level, design, library, settings, routed, routed_def)),
     ]
     if level == "top":
         sections.insert(2, ("blocks", lambda: check_blocks(report, design, library)))
@@ -635,7 +671,7 @@ def main():
             check()
         except (OSError, KeyError, ValueError, IndexError, layout_text.ParseError) as error:
             report.result(name, False, f"cannot run: {error}")
-    print(f"{report.title}: {report.passed} passed, {report.failed} failed")
+    print(report.summary())
     return 1 if report.failed else 0
 
 
