@@ -62,5 +62,5 @@ reason = "no register has a field above bit 16, so the upper data bits and the s
 
 [power]
 # One bump array of 50 um pitch, sites alternating between the rails, written by scripts/bump_map.py
-sources.VDD = [["M9", 13.33, 19.0], ["M9", 13.33, 23.0], ["M9", 13.33, 27.0], ["M9", 13.33, 31.0], ["M9", 13.33, 35.0], ["M9", 113.33, 19.0], ["M9", 113.33, 23.0], ["M9", 113.33, 27.0], ["M9", 113.33, 31.0], ["M9", 113.33, 35.0], ["M9", 213.33, 19.0], ["M9", 213.33, 23.0], ["M9", 213.33, 27.0], ["M9", 213.33, 31.0], ["M9", 213.33, 35.0], ["M9", 313.33, 19.0], ["M9", 313.33, 23.0], ["M9", 313.33, 27.0], ["M9", 313.33, 31.0], ["M9", 313.33, 35.0], ["M9", 413.33, 19.0], ["M9", 413.33, 23.0], ["M9", 413.33, 27.0], ["M9", 413.33, 31.0], ["M9", 413.33, 35.0], ["M9", 63.33, 69.0], ["M9", 63.33, 73.0], ["M9", 63.33, 77.0], ["M9", 63.33, 81.0], ["M9", 63.33, 85.0], ["M9", 163.33, 69.0], ["M9", 163.33, 73.0], ["M9", 163.33, 77.0], ["M9", 163.33, 81.0], ["M9", 163.33, 85.0], ["M9", 263.33, 69.0], ["M9", 263.33, 73.0], ["M9", 263.33, 77.0], ["M9", 263.33, 81.0], ["M9", 263.33, 85.0], ["M9", 363.33, 69.0], ["M9", 363.33, 73.0], ["M9", 363.33, 77.0], ["M9", 363.33, 81.0], ["M9", 363.33, 85.0], ["M9", 463.33, 69.0], ["M9", 463.33, 73.0], ["M9", 463.33, 77.0], ["M9", 463.33, 81.0], ["M9", 463.33, 85.0], ["M9", 13.33, 119.0], ["M9", 13.33, 123.0], ["M9", 13.33, 127.0], ["M9", 13.33, 131.0], ["M9", 13.33, 135.0], ["M9", 113.33, 119.0], ["M9", 113.33, 123.0], ["M9", 113.33, 127.0], ["M9", 113.33, 131.0], ["M9", 113.33, 135.0], ["M9", 213.33, 119.0], ["M9", 213.33, 123.0], ["M9", 213.33, 127.0], ["M9", 213.33, 131.0], ["M9", 213.33, 135.0], ["M9", 313.33, 119.0], ["M9", 313.33, 123.0], ["M9", 313.33, 127.0], ["M9", 313.33, 131.0], ["M9", 313.33, 135.0], ["M9", 413.33, 119.0], ["M9", 413.33, 123.0], ["M9", 413.33, 127.0], ["M9", 413.33, 131.0], ["M9", 413.33, 135.0]]
-sources.VSS = [["M9", 57.08, 19.0], ["M9", 57.08, 23.0], ["M9", 57.08, 27.0], ["M9", 57.08, 31.0], ["M9", 57.08, 35.0], ["M9", 69.58, 19.0], ["M9", 69.58, 23.0], ["M9", 69.58, 27.0], ["M9", 69.58, 31.0], ["M9", 69.58, 35.0], ["M9", 157.08, 19.0], ["M9", 157.08, 23.0], ["M9", 157.08, 27.0], ["M9", 157.08, 31.0], ["M9", 157.08, 35.0], ["M9", 169.58, 19.0], ["M9", 169.58, 23.0], ["M9", 169.58, 27.0], ["M9", 169.58, 31.0], ["M9", 169.58, 35.0], ["M9", 257.08, 19.0], ["M9", 257.08, 23.0], ["M9", 257.08, 27.0], ["M9", 257.08, 31.0], ["M9", 257.08, 35.0], ["M9", 269.58, 19.0], ["M9", 269.58, 23.0], ["M9", 269.58, 27.0], ["M9", 269.58, 31.0], ["M9", 269.58, 35.0], ["M9", 357.08, 19.0], ["M9", 357.08, 23.0], ["M9", 357.08, 27.0], ["M9", 357.08, 31.0], ["M9", 357.08, 35.0], ["M9", 369.58, 19.0], ["M9", 369.58, 23.0], ["M9", 369.58, 27.0], ["M9", 369.58, 31.0], ["M9", 369.58, 35.0], ["M9", 457.08, 19.0], ["M9", 457.08, 23.0], ["M9", 457.08, 27.0], ["M9", 457.08, 31.0], ["M9", 457.08, 35.0], ["M9", 469.58, 19.0], ["M9", 469.58, 23.0], ["M9", 469.58, 27.0], ["M9", 469.58, 31.0], ["M9", 469.58, 35.0], ["M9", 7.08, 69.0], ["M9", 7.08, 73.0], ["M9", 7.08, 77.0], ["M9", 7.08, 81.0], ["M9", 7.08, 85.0], ["M9", 19.58, 69.0], ["M9", 19.58, 73.0], ["M9", 19.58, 77.0], ["M9", 19.58, 81.0], ["M9", 19.58, 85.0], ["M9", 107.08, 69.0], ["M9", 107.08, 73.0], ["M9", 107.08, 77.0], ["M9", 107.08, 81.0], ["M9", 107.08, 85.0], ["M9", 119.58, 69.0], ["M9", 119.58, 73.0], ["M9", 119.58, 77.0], ["M9", 119.58, 81.0], ["M9", 119.58, 85.0], ["M9", 207.08, 69.0], ["M9", 207.08, 73.0], ["M9", 207.08, 77.0], ["M9", 207.08, 81.0], ["M9", 207.08, 85.0], ["M9", 219.58, 69.0], ["M9", 219.58, 73.0], ["M9", 219.58, 77.0], ["M9", 219.58, 81.0], ["M9", 219.58, 85.0], ["M9", 307.08, 69.0], ["M9", 307.08, 73.0], ["M9", 307.08, 77.0], ["M9", 307.08, 81.0], ["M9", 307.08, 85.0], ["M9", 319.58, 69.0], ["M9", 319.58, 73.0], ["M9", 319.58, 77.0], ["M9", 319.58, 81.0], ["M9", 319.58, 85.0], ["M9", 407.08, 69.0], ["M9", 407.08, 73.0], ["M9", 407.08, 77.0], ["M9", 407.08, 81.0], ["M9", 407.08, 85.0], ["M9", 419.58, 69.0], ["M9", 419.58, 73.0], ["M9", 419.58, 77.0], ["M9", 419.58, 81.0], ["M9", 419.58, 85.0], ["M9", 57.08, 119.0], ["M9", 57.08, 123.0], ["M9", 57.08, 127.0], ["M9", 57.08, 131.0], ["M9", 57.08, 135.0], ["M9", 69.58, 119.0], ["M9", 69.58, 123.0], ["M9", 69.58, 127.0], ["M9", 69.58, 131.0], ["M9", 69.58, 135.0], ["M9", 157.08, 119.0], ["M9", 157.08, 123.0], ["M9", 157.08, 127.0], ["M9", 157.08, 131.0], ["M9", 157.08, 135.0], ["M9", 169.58, 119.0], ["M9", 169.58, 123.0], ["M9", 169.58, 127.0], ["M9", 169.58, 131.0], ["M9", 169.58, 135.0], ["M9", 257.08, 119.0], ["M9", 257.08, 123.0], ["M9", 257.08, 127.0], ["M9", 257.08, 131.0], ["M9", 257.08, 135.0], ["M9", 269.58, 119.0], ["M9", 269.58, 123.0], ["M9", 269.58, 127.0], ["M9", 269.58, 131.0], ["M9", 269.58, 135.0], ["M9", 357.08, 119.0], ["M9", 357.08, 123.0], ["M9", 357.08, 127.0], ["M9", 357.08, 131.0], ["M9", 357.08, 135.0], ["M9", 369.58, 119.0], ["M9", 369.58, 123.0], ["M9", 369.58, 127.0], ["M9", 369.58, 131.0], ["M9", 369.58, 135.0], ["M9", 457.08, 119.0], ["M9", 457.08, 123.0], ["M9", 457.08, 127.0], ["M9", 457.08, 131.0], ["M9", 457.08, 135.0], ["M9", 469.58, 119.0], ["M9", 469.58, 123.0], ["M9", 469.58, 127.0], ["M9", 469.58, 131.0], ["M9", 469.58, 135.0]]
+sources.VDD = [["M9", 13.33, 19.0], ["M9", 13.33, 23.0], ["M9", 13.33, 27.0], ["M9", 13.33, 31.0], ["M9", 13.33, 35.0], ["M9", 113.33, 19.0], ["M9", 113.33, 23.0], ["M9", 113.33, 27.0], ["M9", 113.33, 31.0], ["M9", 113.33, 35.0], ["M9", 213.33, 19.0], ["M9", 213.33, 23.0], ["M9", 213.33, 27.0], ["M9", 213.33, 31.0], ["M9", 213.33, 35.0], ["M9", 313.33, 19.0], ["M9", 313.33, 23.0], ["M9", 313.33, 27.0], ["M9", 313.33, 31.0], ["M9", 313.33, 35.0], ["M9", 413.33, 19.0], ["M9", 413.33, 23.0], ["M9", 413.33, 27.0], ["M9", 413.33, 31.0], ["M9", 413.33, 35.0], ["M9", 63.33, 69.0], ["M9", 63.33, 73.0], ["M9", 63.33, 77.0], ["M9", 63.33, 81.0], ["M9", 63.33, 85.0], ["M9", 163.33, 69.0], ["M9", 163.33, 73.0], ["M9", 163.33, 77.0], ["M9", 163.33, 81.0], ["M9", 163.33, 85.0], ["M9", 263.33, 69.0], ["M9", 263.33, 73.0], ["M9", 263.33, 77.0], ["M9", 263.33, 81.0], ["M9", 263.33, 85.0], ["M9", 363.33, 69.0], ["M9", 363.33, 73.0], ["M9", 363.33, 77.0], ["M9", 363.33, 81.0], ["M9", 363.33, 85.0], ["M9", 13.33, 119.0], ["M9", 13.33, 123.0], ["M9", 13.33, 127.0], ["M9", 13.33, 131.0], ["M9", 13.33, 135.0], ["M9", 113.33, 119.0], ["M9", 113.33, 123.0], ["M9", 113.33, 127.0], ["M9", 113.33, 131.0], ["M9", 113.33, 135.0], ["M9", 213.33, 119.0], ["M9", 213.33, 123.0], ["M9", 213.33, 127.0], ["M9", 213.33, 131.0], ["M9", 213.33, 135.0], ["M9", 313.33, 119.0], ["M9", 313.33, 123.0], ["M9", 313.33, 127.0], ["M9", 313.33, 131.0], ["M9", 313.33, 135.0], ["M9", 413.33, 119.0], ["M9", 413.33, 123.0], ["M9", 413.33, 127.0], ["M9", 413.33, 131.0], ["M9", 413.33, 135.0]]
+sources.VSS = [["M9", 57.08, 19.0], ["M9", 57.08, 23.0], ["M9", 57.08, 27.0], ["M9", 57.08, 31.0], ["M9", 57.08, 35.0], ["M9", 69.58, 19.0], ["M9", 69.58, 23.0], ["M9", 69.58, 27.0], ["M9", 69.58, 31.0], ["M9", 69.58, 35.0], ["M9", 157.08, 19.0], ["M9", 157.08, 23.0], ["M9", 157.08, 27.0], ["M9", 157.08, 31.0], ["M9", 157.08, 35.0], ["M9", 169.58, 19.0], ["M9", 169.58, 23.0], ["M9", 169.58, 27.0], ["M9", 169.58, 31.0], ["M9", 169.58, 35.0], ["M9", 257.08, 19.0], ["M9", 257.08, 23.0], ["M9", 257.08, 27.0], ["M9", 257.08, 31.0], ["M9", 257.08, 35.0], ["M9", 269.58, 19.0], ["M9", 269.58, 23.0], ["M9", 269.58, 27.0], ["M9", 269.58, 31.0], ["M9", 269.58, 35.0], ["M9", 357.08, 19.0], ["M9", 357.08, 23.0], ["M9", 357.08, 27.0], ["M9", 357.08, 31.0], ["M9", 357.08, 35.0], ["M9", 369.58, 19.0], ["M9", 369.58, 23.0], ["M9", 369.58, 27.0], ["M9", 369.58, 31.0], ["M9", 369.58, 35.0], ["M9", 7.08, 69.0], ["M9", 7.08, 73.0], ["M9", 7.08, 77.0], ["M9", 7.08, 81.0], ["M9", 7.08, 85.0], ["M9", 19.58, 69.0], ["M9", 19.58, 73.0], ["M9", 19.58, 77.0], ["M9", 19.58, 81.0], ["M9", 19.58, 85.0], ["M9", 107.08, 69.0], ["M9", 107.08, 73.0], ["M9", 107.08, 77.0], ["M9", 107.08, 81.0], ["M9", 107.08, 85.0], ["M9", 119.58, 69.0], ["M9", 119.58, 73.0], ["M9", 119.58, 77.0], ["M9", 119.58, 81.0], ["M9", 119.58, 85.0], ["M9", 207.08, 69.0], ["M9", 207.08, 73.0], ["M9", 207.08, 77.0], ["M9", 207.08, 81.0], ["M9", 207.08, 85.0], ["M9", 219.58, 69.0], ["M9", 219.58, 73.0], ["M9", 219.58, 77.0], ["M9", 219.58, 81.0], ["M9", 219.58, 85.0], ["M9", 307.08, 69.0], ["M9", 307.08, 73.0], ["M9", 307.08, 77.0], ["M9", 307.08, 81.0], ["M9", 307.08, 85.0], ["M9", 319.58, 69.0], ["M9", 319.58, 73.0], ["M9", 319.58, 77.0], ["M9", 319.58, 81.0], ["M9", 319.58, 85.0], ["M9", 407.08, 69.0], ["M9", 407.08, 73.0], ["M9", 407.08, 77.0], ["M9", 407.08, 81.0], ["M9", 407.08, 85.0], ["M9", 419.58, 69.0], ["M9", 419.58, 73.0], ["M9", 419.58, 77.0], ["M9", 419.58, 81.0], ["M9", 419.58, 85.0], ["M9", 57.08, 119.0], ["M9", 57.08, 123.0], ["M9", 57.08, 127.0], ["M9", 57.08, 131.0], ["M9", 57.08, 135.0], ["M9", 69.58, 119.0], ["M9", 69.58, 123.0], ["M9", 69.58, 127.0], ["M9", 69.58, 131.0], ["M9", 69.58, 135.0], ["M9", 157.08, 119.0], ["M9", 157.08, 123.0], ["M9", 157.08, 127.0], ["M9", 157.08, 131.0], ["M9", 157.08, 135.0], ["M9", 169.58, 119.0], ["M9", 169.58, 123.0], ["M9", 169.58, 127.0], ["M9", 169.58, 131.0], ["M9", 169.58, 135.0], ["M9", 257.08, 119.0], ["M9", 257.08, 123.0], ["M9", 257.08, 127.0], ["M9", 257.08, 131.0], ["M9", 257.08, 135.0], ["M9", 269.58, 119.0], ["M9", 269.58, 123.0], ["M9", 269.58, 127.0], ["M9", 269.58, 131.0], ["M9", 269.58, 135.0], ["M9", 357.08, 119.0], ["M9", 357.08, 123.0], ["M9", 357.08, 127.0], ["M9", 357.08, 131.0], ["M9", 357.08, 135.0], ["M9", 369.58, 119.0], ["M9", 369.58, 123.0], ["M9", 369.58, 127.0], ["M9", 369.58, 131.0], ["M9", 369.58, 135.0]]
