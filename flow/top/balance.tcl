@@ -16,6 +16,9 @@ set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 set delay_buffer BUFx4_ASAP7_75t_SL
 set rounds 2
+set shift_budget 45.0
+set shift_budget_range 25.0
+set shift_view_lag 5.0
 
 # Scenes of the functional mode, where the clock targets stand
 set corner_scene {slow func_slow fast func_fast}
@@ -376,6 +379,41 @@ for {set round 1} {$round <= $rounds} {incr round} {
   log [format "balance round %d: axi_clk %.1f ps (slow) %.1f ps (fast) ahead of the register file as expected, %+d cells" \
     $round {*}$gaps $made]
   incr changes [expr {abs($made)}]
+
+  # Centre each lane's shift offset in its budget at both corners
+  # In scan shift a lane's core_clk pin must see scan_clk 45 ps within 25 ps after its scan_clk pin. The lane
+  # trunk and the scan trunk part by a few ps between the two halves of the row, which put lane 4 at 70 ps at
+  # SS on the narrowed floorplan, so a lane whose offset sits clearly nearer an edge of the budget than it
+  # would with delay cells ahead of its scan_clk pin gets them. The flat check reads each pin at the first cell
+  # inside the lane, which the lane's view leaves out, and read the offsets 4.7 to 6.3 ps larger than this
+  # stage at both corners, so the budget is judged here that much earlier
+  for {set k 0} {$k < 8} {incr k} {
+    set lane [$block findInst u_lane$k]
+    set offsets [lmap corner {slow fast} {
+      set scene scan_shift_$corner
+      expr {[mean_of [pin_arrivals scan_clk $scene [get_pins u_lane$k/core_clk]]] - \
+        [mean_of [pin_arrivals scan_clk $scene [get_pins u_lane$k/scan_clk]]]}
+    }]
+    set pin [$lane findITerm scan_clk]
+    set have [llength [delay_chain $pin scan_offset$k]]
+    set best 0
+    set best_margin -1e9
+    for {set n [expr {-$have}]} {$n <= 2} {incr n} {
+      set margin [tcl::mathfunc::min {*}[lmap offset $offsets unit $units {
+        expr {$shift_budget_range - abs($offset + $shift_view_lag - $n * $unit - $shift_budget)}
+      }]]
+      if {$margin > $best_margin + 2.0 || ($n == 0 && $margin >= $best_margin - 2.0)} {
+        set best $n
+        set best_margin $margin
+      }
+    }
+    set box [$pin getBBox]
+    set made [change_chain $pin scan_offset$k scan_offset$k $best \
+      [list [expr {([$box xMin] + [$box xMax]) / 2000.0 - 5.0}] [expr {[$box yMax] / 1000.0 + 1.0}]] {-5.0 0.0}]
+    log [format "balance round %d: lane %d shift offset %.1f ps (slow) %.1f ps (fast), %+d cells ahead of its scan_clk pin" \
+      $round $k {*}$offsets $made]
+    incr changes [expr {abs($made)}]
+  }
 
   if {!$changes} {
     global_route -end_incremental

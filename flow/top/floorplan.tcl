@@ -209,10 +209,9 @@ foreach {ch0 ch east} {11.52 11.52 6.0  10.368 9.792 3.8  9.792 9.792 2.0  10.36
 
 # Size the north strip
 # The strip holds all of the top's logic, since the channels are kept for buffers. At 52% it would need only a
-# few um, but it also carries every wire along the row. With the lanes' chain ports on the north edge and the
-# designed clock trunks, an 11 um strip overflowed at global routing, and 13 um routed but its trees came out
-# with 102 to 121 ps of skew, because their balance on global routes no longer matched the extracted wires.
-# At 15 um the layout routes and meets every clock limit, so the strip is at least 15 um
+# few um, but it also carries every wire along the row. At the outline's width, strips of 15, 14.5 and 14 um
+# routed; 14 um came out with 89 ps of skew across the hierarchy on the extracted wires and 15 um with 73 ps,
+# so the strip is at least 15 um
 set strip_height [expr {$cell_area / $utilization / $core_width + $halo}]
 set strip_derived $strip_height
 if {$strip_height < $strip_floor} {
