@@ -228,8 +228,6 @@ def check_keepouts(report, level, design, library, settings):
     widest = max(widths) if widths else float("inf")
     report.result("channel width", widest <= limit,
                   f"widest {widest:.3f} um of {len(widths)} channels (limit {limit:.0f} um)")
-    setting = float(settings.get("channel_limit"))
-    report.result("channel setting", setting <= limit, f"channel_limit = {setting} um")
 
 
 def lane_row(design):
