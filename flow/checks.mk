@@ -26,7 +26,7 @@ TOP_FINAL ?= 6_final
 .PHONY: help-checks checks check-floorplan-lane check-floorplan-top check-floorplan-lane-routed \
   check-floorplan-top-routed check-utilization check-slvt \
   check-scan-lane check-scan-top check-gray-lane check-clocks-lane check-gray-top check-clocks-top check-idle-power \
-  check-idle-power-lane
+  check-idle-power-lane layout-hashes
 
 help-checks:
 	@echo "make check-floorplan-lane  placed lane against the floorplan and scan targets"
@@ -44,6 +44,7 @@ help-checks:
 	@echo "make check-clocks-top      the same for the top's clock trees, flat across the top"
 	@echo "make check-idle-power      idle standard-cell power against full load"
 	@echo "make check-idle-power-lane the same for the lane alone, over its own windows"
+	@echo "make layout-hashes         SHA-256 of both levels' final DEF and GDS, the GDS without its dates"
 
 checks: check-floorplan-lane-routed check-floorplan-top-routed check-utilization check-slvt check-scan-lane \
   check-scan-top check-scan-enable-lane check-hold-cells-lane check-gray-lane check-clocks-lane check-gray-top \
@@ -249,3 +250,9 @@ check-idle-power-lane: $(POWER_DIR)/pjc_lane/idle.vcd $(POWER_DIR)/pjc_lane/filt
 	  --netlist $(POWER_DIR)/pjc_lane/6_final.v --design pjc_lane --spef $(POWER_DIR)/pjc_lane/6_final.spef \
 	  --sdc constraints/pjc_lane/func.sdc --scope pjc_lane_tb/dut --corner $(POWER_CORNER) \
 	  --sta "$(STA) -no_splash -exit" --work $(POWER_DIR)/pjc_lane/measure
+
+# Hashes of the final layouts, for comparing a rebuild with a release note
+# A GDS is hashed with its dates zeroed, because each write stamps new ones
+layout-hashes: $(LANE_DIR)/$(LANE_FINAL).gds $(TOP_DIR)/$(TOP_FINAL).gds scripts/gds_hash.py
+	@sha256sum $(LANE_DIR)/$(LANE_FINAL).def $(TOP_DIR)/$(TOP_FINAL).def
+	@$(PYTHON) scripts/gds_hash.py $(LANE_DIR)/$(LANE_FINAL).gds $(TOP_DIR)/$(TOP_FINAL).gds
