@@ -126,8 +126,8 @@ puts [format "floorplan: pin gap %.3f um with %d vertical tracks for %d nets" \
   [expr {$channel_width - $ram_width - $ram_clearance}] [gap_tracks [expr {$channel_width - $ram_width - $ram_clearance}]] \
   $gap_nets]
 
-# SRAM 0's and SRAM 7's read data also feed the wrap buses, so they leave their pin gaps northwards too, 48 nets
-# each. Their channels take one more x step, and those nets may also turn on M5 over the SRAM's pin edge
+# SRAM 0's and SRAM 7's read data also feed the wrap buses, so 48 nets of each also run along their pin gaps.
+# Their channels take one more x step, and those nets may also turn on M5 over the SRAM's pin edge
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $ram_master} continue
   regexp {^u_ram(\d+)\W} [$inst getName] -> k
