@@ -8,7 +8,10 @@ top's changed floorplan (logic in the channels, the chained tone sum, the
 outline) was reviewed on its placed and routed attempts, and gave findings
 R4-1 to R4-9. The top's changed clock plan for release 1.1 was reviewed in the
 same way, first on its budgets (DR-15 to DR-19) and then on concrete cases,
-and gave findings R5-1 to R5-13. Each
+and gave findings R5-1 to R5-13. The outline recovery of release 1.2, which
+sizes the top's channels and margins to what they carry, was reviewed on its
+plan (DR-20 to DR-23) and then, independently of the floorplan's changes, on
+its first layouts (R6-1 to R6-8). Each
 finding below was worked through as a concrete case. The table gives the failing case, its severity, the fix now in
 :doc:`spec`, and the test or run that covers it. Bench runs are named by their
 plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
@@ -547,3 +550,153 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        receive-side chain ports are not the block's, and flat timing judges
        them.
      - ``make top-flat-timing`` in ``scan_shift``, run record r15.
+   * - DR-20
+     - high
+     - The outline recovery sized the SRAM pin gap for 84 non-data nets. As
+       distinct nets the gap carries 17 (18 in the plan, which counted the two
+       clock pins apart, though both ports share one clock net): the address
+       bits, one enable net, the clock and one tie for the 64 mask pins. With
+       the 0.576 um clearance to the lane on the west, a 9.216 um channel
+       leaves a 0.28 um gap with 13 M3 and M5 tracks, and the tie cells cannot
+       stand in the gap, which has no rows.
+     - The mask pins of each SRAM share one tie cell, placed in the channel's
+       first row above the SRAM. The clearance is 0.192 um, one step of the
+       blocks' origin step, across which no metal of the two blocks meets;
+       it leaves 0.664 um and 31 tracks (25 with the spacing to wide metal)
+       in a 9.216 um channel. The
+       floorplan script counts the free tracks of every gap and stops if one
+       has fewer than its nets.
+     - ``make top-floorplan`` (its track count); detailed routing of the top
+       with no violation left, and its sign-off ``drc`` (two draws of 138 of
+       the die's 690 windows, which windows hold the SRAM edges not read out)
+       and ``routing``, run records r16 and r17.
+   * - DR-21
+     - high
+     - The plan's heights were not snapped to rows: 147.444 and 145.944 um
+       build as 147.69 and 146.07 um. At a 9.792 um channel the outline then
+       allows a strip of at most 13.746 um, where 13 um overflowed in three
+       places and 12 um in 42. The 13 um overflow lies at the east edge of the
+       wrap registers' region (31 to 51 um along the strip), and the 12 um
+       overflow in the south margin is strip traffic pushed there.
+     - The floorplan script prints the largest strip that builds in whole rows
+       for each candidate width, from its own figures (:doc:`floorplan`,
+       section "Sizes"). The second wrap register moves over channel 0, so its
+       outputs turn south where they leave it, and the register file's region
+       keeps clear of lane 0's equalizer ports.
+     - Global routes of each candidate strip with their congestion reports,
+       run record r16.
+   * - DR-22
+     - medium
+     - Channel 0 carries both 48-bit wrap buses, kept to M6 and M7, so all 96
+       nets run on M7 past SRAM 0's M7 straps: about 103 tracks at 9.792 um
+       and 94 at 9.216 um.
+     - Both buses may also use M5 for their vertical stretches, which gives
+       257 free tracks in channel 0 at 9.864 um. Channel 0 is one x step wider
+       than the others for SRAM 0's read data, which leave its pin gap
+       northwards too.
+     - Detailed routing of channel 0; flat timing of the wrap paths at SS and
+       FF, run records r16 and r17.
+   * - DR-23
+     - low
+     - The east margin was sized for 96 nets. Lane 7 has 48 connected east
+       nets (its ``nb_east_out`` is open), but on M7 alone, with the strap
+       that falls there, they need about 3.8 um, not 3.
+     - The east margin is 1.998 um, for the 48 nets on M5 and M7, with lane 7's
+       east inputs allowed M5 (61 free tracks). The die edge outside the core
+       is not counted.
+     - Routing of lane 7's east nets; flat timing of the wrap paths, run
+       records r16 and r17.
+   * - R6-1
+     - high
+     - The pin gaps carry more nets than the 17 they were sized for. On the
+       first layout of the narrowed floorplan, the hold repair had put a buffer
+       on 17 to 64 of each SRAM's 64 write data nets, above or below the SRAM,
+       so each such net turned in the gap twice, and SRAM 0's and SRAM 7's 48
+       read data nets for the wrap buses have a third pin away from the gap.
+       The gaps of SRAMs 0 to 7 carried 157, 80, 80, 52, 147, 146, 112 and 194
+       turning nets, and the route left 419 violations, 109 of them in
+       channel 7. The floorplan's count sampled only the address and control
+       band of each gap.
+     - The write data nets are kept from the repairs and the SRAM trunk leads
+       the target (R6-5). Channels 0 and 7 take one more x step for the read
+       data that turn there, and those nets may use M5 over the SRAM's pin
+       edge. The count covers the read data band of SRAMs 0 and 7 and counts
+       their 65 nets.
+     - ``make top-floorplan``; detailed routing with no violation left, run
+       record r16.
+   * - R6-2
+     - medium
+     - Lane 7's east inputs reach the east margin from the south margin, not
+       from the strip: 40 of the 48 nets run from SRAM 0 along the south
+       margin through 390 repeaters (381 in release 1.1) and climb the margin
+       from its foot, where the route's densest place lay.
+     - The floorplan document states that route. The margin's count now
+       starts just above the lane row's bottom edge, and the short M5 straps
+       that the grid generator left there are dropped. The foot itself, where
+       M6 and M7 are blocked, is not counted; the route and flat timing judge
+       it.
+     - Detailed routing with no violation left; flat timing of SRAM 0 to lane
+       7 at SS and FF, run record r17.
+   * - R6-3
+     - medium
+     - The free-track counts took the minimum spacing, not the kit's 0.072 um
+       spacing to wide metal, which applies beside every strap and the lanes'
+       obstruction. With it, channel 0 holds 86 free M7 tracks at SRAM 0's
+       height for 96 nets, where 96 were printed.
+     - The counts use the spacing to wide metal and judge M5 and M7 together
+       in channel 0 (236 tracks); the M7 figure is given for reference.
+     - ``make top-floorplan``.
+   * - R6-4
+     - medium
+     - The die keeps 80.6 um2 under the outline, less than one x step of one
+       channel (85.8 um2) or one strip row (122.1 um2), and the first layout
+       left 204 violations in the strip, 47 at the register file region's
+       east edge and 147 along the lanes' north pins.
+     - The register file's region moves to lane 0's west end, clear of lane
+       0's equalizer ports. Channel 0 gives up the x step that channel 7
+       takes. The route calls the router a second time from its own wires
+       where the first call leaves violations at pins and supply wires. The
+       smaller strips of 14.556 and 14.016 um were routed too.
+     - Detailed routing of 15.096, 14.556 and 14.016 um strips, run record
+       r16.
+   * - R6-5
+     - medium
+     - The write data hold can no longer be repaired, and the lane trunk's
+       spread on global routes eats its margin: at the clock stage the lanes'
+       pins spread over 39 ps at SS, and SRAM 6's ``wdata_in[11]`` had 10 ps
+       of hold at FF at global route. The sign-off's extraction has read hold
+       up to 16 ps worse than the router's.
+     - The SRAM trunk leads the target by 45 ps at SS (40 ps on the release
+       layout's balance report), which the balance on the routed wires
+       keeps. The sign-off then judges every write data pin's hold with the
+       rest.
+     - Balance report, run record r16; the release's sign-off, whose worst
+       hold at FF over every endpoint, the SRAMs' ``wdata_in`` pins among
+       them, is +12.0 ps, run record r17.
+   * - R6-6
+     - low
+     - The first layout's route left 8 M6 shorts into the lanes' obstructions
+       at lane 3's and lane 5's east edges and lane 0's west edge, from cells
+       in the narrowed channel rows.
+     - None beyond R6-4: the second router call clears every violation.
+     - Detailed routing with no violation left; sign-off ``drc``, run record
+       r17.
+   * - R6-7
+     - low
+     - The SRAM trunk's lead is a designed skew that no document stated, and
+       ``make check-clocks-top`` does not see it, because the SRAMs have no
+       register group in their Liberty view.
+     - :doc:`floorplan` states the lead and its reason, and the balance
+       report gives the SRAM trunk's mean against the target.
+     - Balance report, run record r16; flat timing of the SRAM ports at SS
+       and FF.
+   * - R6-8
+     - low
+     - Stale statements: the gap carries 18 control nets after the clock
+       trees, the SRAM grid's straps end 0.42 to 1.32 um inside the SRAM
+       rather than at its west edge, most of SRAM 0's wrap bus leaves south,
+       the narrowed die holds 27 bumps (14 VDD, 13 VSS), and the offset table
+       of the drop came from the old die.
+     - :doc:`floorplan` is corrected; the offset table is run again on the
+       release layout.
+     - Run record r17.

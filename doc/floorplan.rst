@@ -491,7 +491,9 @@ Sizes
 
 Lane origins are snapped to 0.576 um in x and 0.192 um in y. These are the
 common steps of the vertical track pitches (M3, M5, M7) and of the horizontal
-ones (M4, M6), so the lanes' pins stay on the top's tracks.
+ones (M4, M6), so the lanes' pins stay on the top's tracks. The lane's pins
+are on M4, M5 and M6 only, so a step of 0.192 um in x would also keep them on
+their tracks, but the channels below need no finer step.
 
 .. list-table::
    :header-rows: 1
@@ -501,44 +503,192 @@ ones (M4, M6), so the lanes' pins stay on the top's tracks.
      - How it is set
    * - core margin
      - 1.080 um
-     - four rows on every side
+     - four rows on every side (below)
    * - south margin
      - 8 rows, lane row at y = 3.264 um
      - room for the ``rx_clk`` buffers and the ADC port buffers
-   * - lane pitch
-     - 58.176 um
-     - largest multiple of 0.576 um that keeps the channel within 12 um
-   * - channel
-     - 11.520 um
-     - lane pitch less the lane width
+   * - channel 0
+     - 9.864 um from the core's west edge
+     - SRAM 0, its clearance to the core's edge and a wider pin gap (below)
+   * - channels 1 to 6
+     - 9.216 um, lane pitch 55.872 um
+     - SRAM, clearance and pin gap (below)
+   * - channel 7
+     - 9.792 um
+     - as channels 1 to 6, with a wider pin gap (below)
    * - east margin
-     - 6.0 um
-     - room for lane 7's east inputs to turn north
+     - 1.998 um
+     - lane 7's 48 east inputs on M5 and M7 (below)
    * - north strip
      - 15.096 um
      - see below
    * - die
-     - 473.688 x 149.040 um = 70,598 um2
-     -
+     - 452.358 x 149.040 um = 67,419 um2
+     - within the specification's outline of 67,500 um2
+
+A channel between two lanes holds the SRAM (8.36 um), a clearance to the lane
+on its west and the pin gap to its own lane. The SRAM's 128 data pins face the
+lane's ``dm_rdata`` and ``dm_wdata`` pins and cross the gap straight on M4.
+Its other pins carry 17 distinct nets once the 64 mask pins share one tie
+net: 7 write and 7 read address bits, one enable net for both ports, one
+clock net for both ports and the tie. These leave their pins on M4 and turn
+onto the gap's vertical tracks, since the SRAM obstructs M1 to M4 and only
+one vertical track passes over its pin column. In the table below, as in the
+plan, a track on M3 keeps the kit's minimum spacing (0.018 um) to both
+obstructions and one on M5 only to the lane's; the count on the built grid
+further down uses the spacing to wide metal.
+The tie cell stands in the channel's first row above the SRAM, because the
+gap has no rows.
+
+The clearance is one step of the blocks' 0.192 um origin step. Nothing of the
+two blocks meets across it: the lane's metal stays at least 0.216 um inside
+its edge, and the SRAM has no layout of its own in the merged GDS and its
+grid's straps end 0.42 um or more inside it, so the top's DRC at that edge
+sees at least 0.408 um between metal of the two. The floorplan script then
+takes the smallest channel on the 0.576 um step whose gap holds a track for
+every net.
+
+.. list-table:: Pin gap by channel (clearance 0.192 um)
+   :header-rows: 1
+
+   * - Channel (um)
+     - Pin gap (um)
+     - M3 + M5 tracks
+     - Nets
+   * - 9.216
+     - 0.664
+     - 17 + 14 = 31
+     - 17
+   * - 9.216, clearance 0.576 um
+     - 0.280
+     - 7 + 6 = 13
+     - 17
+   * - 9.792, clearance 0.576 um
+     - 0.856
+     - 23 + 18 = 41
+     - 17
+
+SRAM 0's and SRAM 7's read data also feed the wrap buses (lane 7's east
+inputs and the first wrap register), so 48 of each SRAM's data nets also run
+along its pin gap, out of it to the north or south, 65 nets in all. Channels 0 and 7 therefore take one
+more x step, which widens those two gaps to 1.240 um, and those nets may also
+turn on M5 over the SRAM's pin edge. The SRAM's origin stays on the 0.192 um
+step, so that an M5 track crosses its pin column; an SRAM 0 placed at
+1.272 um, off that step, left 620 violations at its pins in the router (run
+record r16).
+
+With the grid in place, the script counts the free tracks again at several
+heights of each gap, with the kit's 0.072 um spacing to wide metal from the
+supply shapes and the obstructions, and stops if any stretch has fewer free
+tracks than nets. It reads 25 tracks for 17 nets in channels 1 to 6, and 92
+for 65 nets in the gaps of SRAM 0 and SRAM 7 with 2.5 um of M5 over the pin
+edge. Once the clock trees and repairs stand, the gap carries 18 such nets,
+since the repair splits the enable net.
+
+Channel 0 also carries both wrap buses, 96 nets: lane 0's west inputs from
+the wrap registers in the strip, and SRAM 0's read data, which lane 7 takes
+as its east inputs. They turn in channel 0 on M5 or M7, past SRAM 0's M7
+straps, and the script counts 236 free M5 and M7 tracks there at the
+narrowest height (86 on M7 alone).
+
+The east margin carries lane 7's 48 connected east inputs (its east outputs
+are open) to its east pins. These nets start at SRAM 0, at the die's other
+end, and the repair's repeaters on most of them stand in the south margin,
+which is nearer to the lanes' mid-height than the strip is, so most of them
+climb the east margin from its foot (40 of 48 in the first layout of this
+floorplan). With M5 allowed beside M7 for that vertical stretch, the two
+layers hold 36.5 tracks per um, so the 48 nets need 1.32 um, and room for one
+M7 strap with its spacing and the spacing to the lane add 0.68 um. The grid
+puts an M7 strap and a full-height M5 pair there, and the short M5 straps
+that the grid generator adds at the core's edge below the lane row are
+dropped. The script then counts 52 free tracks beside lane 7. Kept to M7
+alone, the same nets would need about 3.8 um. The margin's foot, inside the
+south margin, where M6 and M7 are blocked, is not counted.
+
+The lanes' write data reach the SRAMs as single M4 wires across the gap,
+kept from the repairs. A hold buffer on one of them needs a row, which the
+gap does not have, so its net would run out of the gap and back on tracks
+that the gap lacks. Without a change the SRAMs' clock pins stand at the
+lanes' target, and every one of those paths came within the routed ECO's
+35 ps hold margin: the lane launches ``dm_wdata`` about 215 ps after its
+``core_clk`` pin at FF, and the SRAM needs 50 ps of hold. The SRAM trunk
+therefore runs 45 ps (SS) and 30 ps (FF) ahead of the target (see "Clock
+trees"). The address and enable paths into the SRAMs, which lose that lead,
+kept more than 100 ps of setup at SS without it.
+
+The core margins are 1.08 um, four rows, on every side. The west edge takes
+the clock, reset, AXI4-Lite, ``rx_clk`` and top chain ports on M4 and M6, the
+south edge the ADC ports and the north edge the equalizer and lane chain
+ports on M5. Each port's pin and its wire to the port buffer in the first row
+stand in the margin, and the pin placer keeps the same distance from each
+corner. The east edge has no port; its margin holds the ends of the M5 and M7
+straps, so the east margin's nets turn inside the core.
+
+The floorplan script prints the candidates that the outline recovery
+considered, by these rules, with the largest strip that builds in whole rows
+within the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel 0 (um)
+     - Channels 1 to 7 (um)
+     - East margin (um)
+     - Die width (um)
+     - Largest built strip (um)
+     - Area (um2)
+   * - 11.520
+     - 11.520
+     - 6.0
+     - 473.688
+     - 8.346
+     - 67,401 (release 1.1 had 15.096 um, 70,598 um2)
+   * - 10.368
+     - 9.792
+     - 3.8
+     - 458.244
+     - 13.206
+     - 67,431
+   * - 9.792
+     - 9.792
+     - 2.0
+     - 455.868
+     - 14.016
+     - 67,450
+   * - 10.368
+     - 9.216
+     - 3.8
+     - 454.194
+     - 14.556
+     - 67,448
+   * - 10.368
+     - 9.216
+     - 2.0
+     - 452.412
+     - 15.096
+     - 67,428
+
+The last row is the plan's for the built floorplan. Channels 0 and 7 differ
+from it by an x step each, less and more, and the east margin is derived as
+1.998 um rather than 2.0 um, so the die is 452.358 um wide and 67,419 um2 with
+the 15.096 um strip, 81 um2 within the outline.
 
 The strip holds all of the top's logic. At 13 taps the top has 12,879
 cells, which take 1,961 um2 once their flops are scan flops. At the planned
-52% they would need a strip of only 8.5 um, because the lane row fixes the
+52% they would need a strip of only 8.9 um, because the lane row fixes the
 die's width. The strip is therefore sized for routing instead. Every net
 between the lanes, the estimator and the control crosses the strip
 horizontally, and the lanes block M1 to M6 below it, so the strip and the
 south margin are the only places where a net can run along the die below M8.
-With the tone sum chained lane by lane and the builder's clock tree, a strip
-of 15.4 um routed but its tree broke the 600 ps cap, so release 1.0 kept 20.2
-um (run record r07). Release 1.1 designs the trunks (see "Clock trees") and
-puts the lanes' chain ports on the north edge above their lanes, so 64 nets
-no longer run along the strip. An 11 um strip then overflowed at global
-routing, and 13 um routed, but its trees came out with 102 to 121 ps of skew,
-because their balance on global routes no longer matched the extracted wires.
-At 15 um the layout routes and meets every clock limit, so the script takes
-the larger of the 52% height and 15 um, which gives a die of 70,598 um2,
-4.6% over the specification's outline of 67,500 um2 (run record r11). The
-outline stays in ``signoff/pending``.
+Releases 1.0 and 1.1 kept 20.2 um and 15.096 um (run records r07, r11 and
+r14). At the outline's width, strips of 15.096, 14.556 and 14.016 um all
+passed global routing without overflow and routed in detail (run record
+r16). On the extracted wires, after the balance stage, 15.096 um gave
+core_clk insertion of 502 ps and skew across the hierarchy of 73 ps at SS,
+and 14.016 um 511 ps and 89 ps, over the 80 ps that this release keeps to
+(the specification allows 100 ps). The script therefore takes the larger of
+the 52% height and 15 um, which builds as 15.096 um and gives a die of
+67,419 um2 within the outline of 67,500 um2.
 
 Placing the top's logic in the channels instead, so that the strip would only
 carry wires, was tried at the outline and above it (run record r07). No
@@ -548,26 +698,30 @@ missed timing on the SRAMs' clock and did not close in detailed routing.
 
 The starting utilization counts the top's cells over its logic rows, which
 are the strip's rows: the channels and the east margin are under placement
-blockages. The top's cells fill 25.9% of them (run record r15), against the specification's 52%,
-which stands in ``signoff/pending``. Counting the lanes and SRAMs, the core
-is 74% full.
+blockages. The top's cells fill 27.2% of them (run record r17), against the
+specification's 52%, which stands in ``signoff/pending``. Counting the lanes
+and SRAMs, the core is 80% full.
 
 SRAMs
 ~~~~~
 
 SRAM k (``fakeregfile_128x64``, 8.36 x 33.6 um) stands in channel k, west of
 lane k. Its pins are on the west edge of the cell, so it is mirrored (MY) to
-face the lane. It starts one x step (0.576 um) east of the channel's west
-edge, which leaves a pin gap of 2.584 um between the SRAM and the lane. Its
+face the lane. It starts 0.192 um east of the channel's west edge, which
+leaves a pin gap of 0.664 um (1.240 um for SRAMs 0 and 7) between the SRAM and
+the lane. Its
 height is set so that ``rdata_out[0]`` is level with the lane's
 ``dm_rdata[0]``. The lane places its SRAM pins on M4 at the SRAM's pin pitch,
 so the two rows of pins face each other track for track. With the present
 lane this puts the SRAM's bottom edge 45.840 um above the lane's, in the
 middle of the channel.
 
-The rows in the pin gaps are removed. Rails there would bring grid vias from
-M2 to M5 across the M4 tracks that join the SRAM to its lane. Neighbor samples
-cross the channels on M6, over the SRAMs, which block only M1 to M4.
+The gaps have no rows, because the blocks' halos of 0.54 um cover them. Rails
+there would bring grid vias from M2 to M5 across the M4 tracks that join the
+SRAM to its lane. The 64 mask pins of each SRAM share one TIEHIx1, which stands
+in the channel's first row above the SRAM and is kept from the repairs, which
+would give every pin a tie cell of its own (512 in release 1.1). Neighbor
+samples cross the channels on M6, over the SRAMs, which block only M1 to M4.
 
 Placement
 ~~~~~~~~~
@@ -575,15 +729,24 @@ Placement
 Soft blockages cover the channels and the east margin, so the global placer
 keeps the logic in the strip. Repairs can still put buffers there, next to
 the SRAM pins and the lanes' edge pins. Inside the strip, the register file's
-registers are kept in the 30 um at the west end, next to the AXI4-Lite pins.
+registers are kept in the 20 um above lane 0's west end, next to the
+AXI4-Lite pins and clear of lane 0's equalizer ports, which cross the strip on
+M5 from 34 um on.
 The registers of the deskew controller, the enable sequencer and the
 delay-matching control are kept in 30 um at the centre, because each of them
 drives all eight lanes or SRAMs. The estimator places itself round them.
 
 The two wrap paths run across the die in one cycle. Lane 7's east samples
 come from SRAM 0, and lane 0's west samples come from SRAM 7 through two
-registers. Their nets are kept to M6 and M7, whose lower resistance needs
-fewer repeaters.
+registers. The first register is kept in 20 um west of the centre, and the
+second over channel 0, where its outputs turn south to lane 0's west pins.
+Kept east of the register file, at 31 to 51 um as in release 1.1, the second
+register's outputs ran back west along the strip beside its inputs, across
+lane 0's equalizer ports, and a 13 um strip overflowed there (run record
+r14). The wrap nets run along the strip on M6 and are kept to M5 to M7 (the
+registers' own nets to M6 and M7), whose lower resistance needs fewer
+repeaters. M5 serves their vertical stretches in channel 0, over the pin
+edges of SRAMs 0 and 7 and in the east margin.
 
 Spare cells
 ~~~~~~~~~~~
@@ -741,7 +904,7 @@ piece and that every supply pin has a net.
 The static drop is analyzed with the supply fed from one bump array of 50 um
 pitch whose sites alternate between VDD and VSS, like a checkerboard. The
 first site, a VDD bump, is at x = 13.33 um and y = 27 um, and the array holds
-30 whole pads on the die, 15 of each rail. Each bump is a 16 um pad on M9,
+27 whole pads on the die, 14 VDD and 13 VSS. Each bump is a 16 um pad on M9,
 so the analysis feeds every M9 strap of the site's rail under the pad at five
 points 4 um apart. A VDD pad covers one VDD strap and a VSS pad two VSS straps.
 ``scripts/bump_map.py`` writes these points into ``[power] sources`` of
@@ -914,6 +1077,13 @@ mean. The estimator's and SRAMs' cells stand ahead of their gates, so that a
 gate's clock comes later and its enable, launched from the register trunk,
 keeps most of the cycle.
 
+The SRAM trunk alone aims 45 ps (SS) and 30 ps (FF) ahead of that target
+(``trunk_lead`` in ``flow/top/trunks.tcl``). At the target, the lanes'
+``dm_wdata`` words, launched about 215 ps after a lane's pin at FF, met the
+SRAM's 50 ps hold with 10 to 40 ps to spare, inside the ECO's 35 ps margin, and
+their hold buffers have no rows in the narrow pin gaps. The lead moves the
+SRAMs' clock pins to the early side of the skew across the hierarchy.
+
 Global routes still missed the routed wires: on the first release 1.1 layout
 the register trunk's registers came out 67 ps after the target once
 extracted, where global routing had put them 28 ps after (run record r14).
@@ -926,8 +1096,9 @@ changed nets, extracts and measures again, in two rounds, counting the cells
 at the slow corner. The cells are ``BUFx4_ASAP7_75t_SL``, one of which with
 its wire took 25 ps at SS and 16 ps at FF as routed.
 
-On the release layout (run record r15) the late arrival at SS, with the 5%
-derate, at a flop of lane 0 divides as follows, flat with the lane's netlist:
+On the release 1.1 layout (run record r15) the late arrival at SS, with the
+5% derate, at a flop of lane 0 divided as follows, flat with the lane's
+netlist:
 
 .. list-table::
    :header-rows: 1
@@ -954,12 +1125,13 @@ derate, at a flop of lane 0 divides as follows, flat with the lane's netlist:
      - 1.2
      - 496.0
 
-The early arrival at the same flop is 420.8 ps, so the derates part the two
-by 75 ps. The lanes' pins are reached at 294 to 304 ps at SS and their own
-trees add 189 to 193 ps; the top's groups are balanced to the lanes' pins'
-mean plus the lane's latest insertion, and the furthest flop of the block, a
-top register, stands at 524 ps at SS, 16 ps inside the working target of
-540 ps (``make check-clocks-top``).
+The early arrival at the same flop was 420.8 ps, so the derates part the two
+by 75 ps. The top's groups are balanced to the lanes' pins' mean plus the
+lane's latest insertion. On the narrower die of release 1.2 the trunks are
+about 20 um shorter, and the furthest flop of the block, a top register,
+stands at 501 ps at SS, 39 ps inside the working target of 540 ps, with the
+lanes' pins and their own trees as ``make check-clocks-top`` prints them
+(run record r17).
 
 In scan shift the top's mux sends scan_clk into the lane trunk, so a lane's
 ``core_clk`` and ``scan_clk`` pins see the same edge through two trunks of

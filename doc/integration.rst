@@ -1,7 +1,7 @@
 Oleron-PJC integration notes
 ============================
 
-``pjc_top`` is a hard block of 473.688 x 149.040 um in ASAP7. It holds eight hardened lanes (``pjc_lane``) in a row along its
+``pjc_top`` is a hard block of 452.358 x 149.040 um in ASAP7. It holds eight hardened lanes (``pjc_lane``) in a row along its
 south edge, a 128x64 two-port SRAM in the channel beside each lane, and the
 top's estimator, control and AXI4-Lite register file. ADC words enter on the
 south edge under their lane, corrected words leave on the north edge over it,
@@ -11,8 +11,8 @@ lanes. The block routes on M2 to M7 and carries its supply grid up to M9. You
 place it as one macro from the views that ``make handoff`` writes, and time it
 with its Liberty views and their constraints.
 
-The figures below come from the layouts and sign-off runs of release 1.1
-(run record r15) where they name no other run. Every figure that rests on the
+The figures below come from the layouts and sign-off runs of release 1.2
+(run record r17) where they name no other run. Every figure that rests on the
 SRAM's typical-only model is an estimate.
 
 Clocks
@@ -28,11 +28,11 @@ Clocks
      - 888.9 ps
      - The chip PLL's clock. The block's port budgets count from the mean
        arrival of ``core_clk`` at the block's own registers, so balance the
-       equalizer's tree to that insertion: 463 ps at the slow corner, 367 ps
-       at the typical and 315 ps at the fast corner in release 1.1 (526, 409
-       and 343 ps in release 1.0, so a chip balanced to 1.0 must be balanced
-       again; run record r15). No flop may be more than 600 ps from the pin,
-       and the furthest is 524 ps at SS (``make check-clocks-top``).
+       equalizer's tree to that insertion: 448 ps at the slow corner, 354 ps
+       at the typical and 303 ps at the fast corner in release 1.2 (463, 367
+       and 315 ps in release 1.1, so a chip balanced to 1.1 must be balanced
+       again; run record r17). No flop may be more than 600 ps from the pin,
+       and the furthest is 501 ps at SS (``make check-clocks-top``).
    * - ``axi_clk``
      - 1777.8 ps
      - ``core_clk`` divided by two in the chip clock unit, edge-aligned with
@@ -43,8 +43,8 @@ Clocks
      - One per lane from the ADC's output divider, asynchronous to
        ``core_clk`` and to each other. ADC data is timed against
        ``rx_clk<k>`` at lane ``k``'s own clock pin, which the block's route
-       reaches 30 ps (lane 0) to 337 ps (lane 7) after the port at SS, as the
-       tree builder estimated it on global routes.
+       reached 30 ps (lane 0) to 337 ps (lane 7) after the port at SS on
+       release 1.1's global routes, as the tree builder estimated it.
    * - ``scan_clk``
      - 10 ns
      - Scan shift only. Hold it low in functional mode.
@@ -155,41 +155,73 @@ The block has one supply domain and feeds its lanes through its own grid. The
 static drop may be 3% per rail, of which the top takes 2.3% and each lane
 0.7%. The top's figure assumes one bump array of 50 um pitch on M9 whose sites
 alternate between ``VDD`` and ``VSS``, so each rail has every other site. The
-sites lie at x = 13.33 + 50i um (i = 0 to 9) and y = 27, 77 and 127 um from the
+sites lie at x = 13.33 + 50i um (i = 0 to 8) and y = 27, 77 and 127 um from the
 block's origin, ``VDD`` where i plus the row's index is even, and the analysis
 feeds each 16 um pad at five points 4 um apart along every M9 strap of its
-rail under it. With this map the top reads 1.91% on ``VDD`` and 1.11% on
-``VSS``, and a lane 0.52% and 0.50% (run record r15).
+rail under it. The block holds 27 whole pads of this array, 14 ``VDD`` and 13
+``VSS``. With this map the top reads 1.89% on ``VDD`` and 1.10% on ``VSS``,
+and a lane 0.52% and 0.50% (run record r17).
 
 The block does not choose where your array falls, so the map is a condition
-of integration. Give the block either these bumps or the same array shifted
-by half a pitch in x and y together (25 um right and up, or 25 um left and
-down, which put the same 18 whole pads on the block). With the shifted array
-the release layout reads 2.05% on ``VDD`` and 1.75% on ``VSS``, both at SRAM 0
-(run record r15; 2.10% and 1.76% on the grid's trial layout, run record r13).
-
-Other offsets within half a pitch are not covered. The drop is set by how far
-the nearest whole ``VDD`` pad lies from SRAM 0, at the block's west edge, and
-two of the offsets analyzed on the grid's trial layout exceed the top's 2.3%
-on ``VDD`` there.
+of integration. The same analysis was run on the release layout, outside
+sign-off, with the array moved by the offsets below (run record r17):
 
 .. list-table::
    :header-rows: 1
 
    * - Array moved by (x, y)
+     - Whole pads on the block
      - ``VDD``
      - ``VSS``
-   * - 25 um right, 25 um down
-     - 2.40%
+   * - 0, 0 (the map above)
+     - 27
+     - 1.89%
+     - 1.10%
+   * - 25 um right, 25 um up
+     - 18
+     - 2.09%
+     - 1.74%
+   * - 25 um right
+     - 27
+     - 1.94%
+     - 1.52%
+   * - 25 um up
+     - 18
+     - 1.91%
      - 1.55%
+   * - 25 um left
+     - 27
+     - 1.94%
+     - 1.44%
+   * - 25 um down
+     - 18
+     - 2.25%
+     - 1.33%
+   * - 12.5 um right, 12.5 um up
+     - 27
+     - 1.80%
+     - 1.24%
+   * - 12.5 um right, 12.5 um down
+     - 27
+     - 1.88%
+     - 1.20%
+   * - 25 um right, 25 um down
+     - 18
+     - 2.35%
+     - 1.54%
    * - 12.5 um left, 12.5 um down
-     - 2.68%
-     - 1.93%
+     - 24
+     - 2.76%
+     - 1.96%
 
-With a lane's 0.51%, the first stays within the 3% of a rail and the second
-does not. If your array falls anywhere else, the top's drop must be analyzed
-with your map (``scripts/bump_map.py --shift-x X --shift-y Y`` writes it for
-an offset of X and Y pitches) before the block is accepted.
+Give the block the array at one of the first eight offsets of the table,
+which keep the top within its 2.3% on both rails. The last two exceed it on
+``VDD``, both at SRAM 0 at the block's west edge, where the drop is set by how
+far the nearest whole ``VDD`` pad lies: with a lane's 0.52% the first stays
+within the 3% of a rail (2.87%) and the second does not (3.28%). If your
+array falls at one of those two offsets or anywhere else, the top's drop must
+be analyzed with your map (``scripts/bump_map.py --shift-x X --shift-y Y``
+writes it for an offset of X and Y pitches) before the block is accepted.
 
 Power
 -----
@@ -201,14 +233,14 @@ Power
      - Value
      - Run
    * - whole block at the workload, TT, lanes and SRAMs included
-     - 221.0 mW
-     - top sign-off of r15
+     - 219.8 mW
+     - top sign-off of r17
    * - standard cells at full load, TT, SRAMs left out
-     - 147.1 mW
-     - ``make check-idle-power`` on r15
+     - 145.9 mW
+     - ``make check-idle-power`` on r17
    * - standard cells idle, clocks running and the canceller disabled
-     - 4.71 mW, 3.2% of full load, at most 12% allowed
-     - ``make check-idle-power`` on r15
+     - 4.68 mW, 3.2% of full load, at most 12% allowed
+     - ``make check-idle-power`` on r17
    * - each SRAM in the drop analysis
      - 8.7 mW, its Liberty power at the workload (6.1 mW) and the 2.5 mW
        that the specification assumes. A static drop only grows with current,
@@ -392,15 +424,15 @@ Each release bound ignores clock latency and limits the path from the reset
 port to the synchronizers of a domain to one period of that domain's clock.
 The view checks the reset pin against each clock pin with the clock's
 insertion to the synchronizer already taken off. Applied as written, the
-bound would read that insertion as slack, and ``core_rst_n`` would read 241
-to 446 ps better through the view than flat at the slow corner. The view's
+bound would read that insertion as slack, and ``core_rst_n`` would read 239
+to 431 ps better through the view than flat at the slow corner. The view's
 constraints therefore split each bound by the clock that captures it and take
 off that clock's insertion at the block's synchronizers at the view's corner,
 for example:
 
 .. code-block:: tcl
 
-   set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_clocks {rx_clk7}] 462.2385
+   set_max_delay -ignore_clock_latency -from [get_ports {core_rst_n}] -to [get_clocks {rx_clk7}] 459.9527
 
 The insertion is the early arrival at the synchronizer's clock pin. Inside a
 lane it is the arrival at the lane's clock pin plus the lane view's latest
@@ -421,54 +453,54 @@ restated bounds are these.
      - Fast (ps)
    * - ``core_rst_n``
      - ``core_clk``
-     - 442.6
-     - 540.0
-     - 588.0
+     - 457.9
+     - 553.8
+     - 605.7
    * - ``core_rst_n``
      - ``rx_clk0``
-     - 648.3
-     - 714.5
-     - 751.3
+     - 649.6
+     - 715.6
+     - 752.2
    * - ``core_rst_n``
      - ``rx_clk1``
-     - 620.3
-     - 692.3
-     - 732.3
+     - 624.6
+     - 695.8
+     - 735.2
    * - ``core_rst_n``
      - ``rx_clk2``
-     - 593.3
-     - 670.6
-     - 713.7
+     - 597.7
+     - 673.9
+     - 716.3
    * - ``core_rst_n``
      - ``rx_clk3``
-     - 569.4
-     - 651.4
-     - 697.2
+     - 568.2
+     - 650.5
+     - 696.4
    * - ``core_rst_n``
      - ``rx_clk4``
-     - 536.9
-     - 625.8
-     - 675.5
+     - 543.6
+     - 631.1
+     - 679.9
    * - ``core_rst_n``
      - ``rx_clk5``
-     - 515.8
-     - 609.0
-     - 661.1
+     - 512.7
+     - 606.6
+     - 659.1
    * - ``core_rst_n``
      - ``rx_clk6``
-     - 484.6
-     - 584.2
-     - 640.1
+     - 490.3
+     - 588.7
+     - 643.8
    * - ``core_rst_n``
      - ``rx_clk7``
-     - 462.2
-     - 566.3
-     - 624.7
+     - 460.0
+     - 564.6
+     - 623.3
    * - ``axi_rst_n``
      - ``axi_clk``
-     - 1379.0
-     - 1482.6
-     - 1540.5
+     - 1354.0
+     - 1468.1
+     - 1530.7
 
 ``make handoff-check`` times the release of each reset at each clock flat
 and again through the view with these lines, and holds the two to the same
@@ -486,41 +518,43 @@ final layouts it gave these worst slacks.
      - View less flat (ps)
    * - ``core_rst_n``
      - slow
-     - 315.12
-     - 276.24
-     - -39.20 to -37.98
+     - 258.67
+     - 219.72
+     - -39.05 to -34.56
    * - ``core_rst_n``
      - typical
-     - 467.93
-     - 438.06
-     - -31.90 to -29.35
+     - 436.24
+     - 406.58
+     - -29.72 to -27.38
    * - ``core_rst_n``
      - fast
-     - 553.67
-     - 527.63
-     - -33.46 to -25.70
+     - 535.58
+     - 509.76
+     - -25.84 to -24.38
    * - ``axi_rst_n``
      - slow
-     - 1647.63
-     - 1642.80
-     - -4.83
+     - 1742.53
+     - 1738.14
+     - -4.39
    * - ``axi_rst_n``
      - typical
-     - 1690.21
-     - 1686.93
-     - -3.29
+     - 1756.86
+     - 1753.84
+     - -3.01
    * - ``axi_rst_n``
      - fast
-     - 1713.38
-     - 1710.80
-     - -2.58
+     - 1763.77
+     - 1761.35
+     - -2.42
 
 Open items
 ----------
 
-* The design is not signed off. The top's outline is 70,598 um2 against at
-  most 67,500 um2, and its starting utilization 25.9% against 52%; both stand
-  among the sign-off's pending items with their figures.
+* Both levels give SIGNOFF PASS. The top's starting utilization, 27.2%
+  against the specification's 52%, stands among the project's pending items
+  with its figure and cause.
+* The block's drop stays within its share only for the array offsets that
+  "Supplies and bumps" names.
 * Exceptions that end inside the block are left out of the timing views
   (see "Exceptions in the timing views"). The reset release bounds are
   restated by clock and are up to about 39 ps stricter than flat timing,

@@ -269,3 +269,63 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 2,850.4
+   * - :doc:`r16_outline`
+     - top
+     - working tree
+     - outline width, first attempt, routing stopped
+     - +43.2 (global routes)
+     - 0
+     -
+     - 0
+     - 419
+     - 2,724.8
+   * - :doc:`r16_outline`
+     - top
+     - ``72e8ccd``
+     - outline width, 15.096 um strip, routed (attempt 5)
+     - +30.4
+     - 0
+     - +27.1
+     - 0
+     - 0
+     - 2,876.7
+   * - :doc:`r16_outline`
+     - top
+     - working tree
+     - outline width, 14.556 um strip, routed (attempt 6)
+     - +33.0
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,736.3
+   * - :doc:`r16_outline`
+     - top
+     - ``72e8ccd``
+     - outline width, 14.016 um strip, routed (attempt 8)
+     - +30.5
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,716.7
+   * - :doc:`r17_release`
+     - lane
+     - ``ccdfaf1``
+     - release 1.2, signed off (SIGNOFF PASS)
+     - +49.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3,519.0
+   * - :doc:`r17_release`
+     - top
+     - ``ccdfaf1``
+     - release 1.2, signed off (SIGNOFF PASS)
+     - +37.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,723.6

@@ -22,16 +22,16 @@ pjc_top,bench_idle_start_ns,121.3
 pjc_top,bench_samples_per_cycle,64
 pjc_top,bench_sustained_end_ns,976.6
 pjc_top,bench_sustained_start_ns,448.5
-pjc_top,cell_area_um2,2850.42
-pjc_top,core_area_um2,69258
-pjc_top,die_area_um2,70598.5
+pjc_top,cell_area_um2,2723.6
+pjc_top,core_area_um2,66125.1
+pjc_top,die_area_um2,67419.4
 pjc_top,excepted_endpoints,80
 pjc_top,exceptions,16
-pjc_top,hold_slack_ns,0.008951
+pjc_top,hold_slack_ns,0.012018
 pjc_top,max_delays_ns,13.2667
 pjc_top,period_ns,0.8889
-pjc_top,power_mw,220.956
-pjc_top,setup_slack_ns,0.035228
+pjc_top,power_mw,219.805
+pjc_top,setup_slack_ns,0.037933
 pjc_top,synth_cells,12879
 pjc_top,timed_endpoints,15835
-pjc_top,wire_length_um,306965
+pjc_top,wire_length_um,250388
