@@ -192,3 +192,21 @@ the release layout of run record r17, bit for bit.
 
 Not run on these attempts: the shift offsets and flat timing on attempts 6 to
 8, the drop on any attempt but 5, and the sign-off on any attempt but 5.
+
+.. figure:: img/r16_c15f_final.png
+
+   Attempt 5, final layout, with the grid, the supply pins, the signal wires
+   and the fill left out.
+
+.. figure:: img/r16_d145_final.png
+
+   Attempt 6 (14.556 um strip), final layout, drawn the same way.
+
+.. figure:: img/r16_e140_final.png
+
+   Attempts 7 and 8 (14.016 um strip), final layout, drawn the same way; the
+   two drew alike, since they differ only in the short M5 straps of the east
+   margin, which the picture leaves out.
+
+The databases of attempts 2 and 4 were deleted before their pictures were
+drawn; attempt 4 differs from attempt 5 only in those east margin straps.
