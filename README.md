@@ -136,9 +136,11 @@ Open:
   at the default width; the trunks part at the root, so paths between trees
   keep little reconvergence credit; the idle check does not look behind each
   top gate on the final netlist; the lanes' write data to the SRAMs cannot be
-  repaired for hold, which the SRAM trunk's lead keeps (every ``wdata_in``
+  repaired for hold, which the SRAM trunk's lead keeps (every `wdata_in`
   path is judged by the sign-off's hold); the skew across the hierarchy
-  keeps 8 ps to the 80 ps of this release. See
+  keeps 8 ps to the 80 ps of this release; the sign-off's DRC judges drawn
+  windows (two draws of 138 of 690 on the release layout), and which of them
+  hold the SRAMs' edges was not read out. See
   [doc/design_review.rst](doc/design_review.rst).
 - Mutants that the sign-off's bench cannot catch: two change only the root
   clock gates and are caught by the gate checkers in `tests/run_bench.sh` and
