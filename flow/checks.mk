@@ -7,6 +7,9 @@ OPENROAD ?= openroad
 STA ?= sta
 TOP_DIR ?= build/pjc_top
 
+# The top layout that the checks read: the frozen top, or the changed one of release 1.3 (flow/eco.mk)
+CHECK_TOP ?= $(TOP_DIR)
+
 KIT_LEFS := $(shell tclsh <<< 'source flow/common/asap7.tcl; puts "$$kit_tech_lef $$kit_cell_lefs"')
 SRAM_LEF := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 SRAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
@@ -52,7 +55,7 @@ checks: check-floorplan-lane-routed check-floorplan-top-routed check-utilization
 
 # Floorplan and scan targets
 LANE_FLOORPLAN_ARGS = --synth $(LANE_DIR)/1_synth.v --lef $(KIT_LEFS) --flow $(wildcard flow/lane/*.tcl)
-TOP_FLOORPLAN_ARGS = --synth $(TOP_DIR)/synth/1_synth.v --lef $(KIT_LEFS) $(SRAM_LEF) $(LANE_DIR)/views/pjc_lane.lef \
+TOP_FLOORPLAN_ARGS = --synth $(CHECK_TOP)/synth/1_synth.v --lef $(KIT_LEFS) $(SRAM_LEF) $(LANE_DIR)/views/pjc_lane.lef \
   --flow $(wildcard flow/top/*.tcl)
 
 # A placed layout has no wires, so the layers of the signal routes are judged on the final layout, which only the
@@ -60,29 +63,29 @@ TOP_FLOORPLAN_ARGS = --synth $(TOP_DIR)/synth/1_synth.v --lef $(KIT_LEFS) $(SRAM
 check-floorplan-lane: $(LANE_DIR)/$(LANE_PLACED).odb $(LANE_DIR)/1_synth.v
 	@$(PYTHON) scripts/check_floorplan.py lane --def $(LANE_DIR)/$(LANE_PLACED).def $(LANE_FLOORPLAN_ARGS)
 
-check-floorplan-top: $(TOP_DIR)/$(TOP_PLACED).odb $(TOP_DIR)/synth/1_synth.v $(LANE_DIR)/views/pjc_lane.lef
-	@$(PYTHON) scripts/check_floorplan.py top --def $(TOP_DIR)/$(TOP_PLACED).def $(TOP_FLOORPLAN_ARGS)
+check-floorplan-top: $(CHECK_TOP)/$(TOP_PLACED).odb $(CHECK_TOP)/synth/1_synth.v $(LANE_DIR)/views/pjc_lane.lef
+	@$(PYTHON) scripts/check_floorplan.py top --def $(CHECK_TOP)/$(TOP_PLACED).def $(TOP_FLOORPLAN_ARGS)
 
 check-floorplan-lane-routed: $(LANE_DIR)/$(LANE_PLACED).odb $(LANE_DIR)/$(LANE_FINAL).odb $(LANE_DIR)/1_synth.v
 	@$(PYTHON) scripts/check_floorplan.py lane --def $(LANE_DIR)/$(LANE_PLACED).def \
 	  --routed-def $(LANE_DIR)/$(LANE_FINAL).def $(LANE_FLOORPLAN_ARGS)
 
-check-floorplan-top-routed: $(TOP_DIR)/$(TOP_PLACED).odb $(TOP_DIR)/$(TOP_FINAL).odb $(TOP_DIR)/synth/1_synth.v \
+check-floorplan-top-routed: $(CHECK_TOP)/$(TOP_PLACED).odb $(CHECK_TOP)/$(TOP_FINAL).odb $(CHECK_TOP)/synth/1_synth.v \
   $(LANE_DIR)/views/pjc_lane.lef
-	@$(PYTHON) scripts/check_floorplan.py top --def $(TOP_DIR)/$(TOP_PLACED).def \
-	  --routed-def $(TOP_DIR)/$(TOP_FINAL).def $(TOP_FLOORPLAN_ARGS)
+	@$(PYTHON) scripts/check_floorplan.py top --def $(CHECK_TOP)/$(TOP_PLACED).def \
+	  --routed-def $(CHECK_TOP)/$(TOP_FINAL).def $(TOP_FLOORPLAN_ARGS)
 
-check-utilization: $(LANE_DIR)/$(LANE_PLACED).odb $(TOP_DIR)/$(TOP_PLACED).odb
+check-utilization: $(LANE_DIR)/$(LANE_PLACED).odb $(CHECK_TOP)/$(TOP_PLACED).odb
 	@status=0; \
 	$(PYTHON) scripts/check_floorplan.py lane --only utilization --def $(LANE_DIR)/$(LANE_PLACED).def \
 	  $(LANE_FLOORPLAN_ARGS) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py top --only utilization --def $(TOP_DIR)/$(TOP_PLACED).def \
+	$(PYTHON) scripts/check_floorplan.py top --only utilization --def $(CHECK_TOP)/$(TOP_PLACED).def \
 	  $(TOP_FLOORPLAN_ARGS) || status=1; \
 	exit $$status
 
 # SLVT share over the lanes and the top
-check-slvt: $(LANE_DIR)/$(LANE_FINAL).odb $(TOP_DIR)/$(TOP_FINAL).odb
-	@$(PYTHON) scripts/check_slvt.py --top $(TOP_DIR)/$(TOP_FINAL).def --block pjc_lane $(LANE_DIR)/$(LANE_FINAL).def
+check-slvt: $(LANE_DIR)/$(LANE_FINAL).odb $(CHECK_TOP)/$(TOP_FINAL).odb
+	@$(PYTHON) scripts/check_slvt.py --top $(CHECK_TOP)/$(TOP_FINAL).def --block pjc_lane $(LANE_DIR)/$(LANE_FINAL).def
 
 # Scan shift through the final netlists
 # In scan_shift the top's clock mux feeds scan_clk to the lane's core_clk pin, so the lane's bench drives both.
@@ -151,10 +154,10 @@ check-clocks-lane: $(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).spef scripts/clock_tree.
 	$(call timing_corners,$(LANE_TIMING_ENV),scripts/clock_tree.tcl,$(CHECKS_DIR)/pjc_lane/$(LANE_FINAL).clocks,clock_tree)
 
 # Netlist and parasitics of a top stage, with the lanes and SRAMs as blocks
-$(CHECKS_DIR)/pjc_top/%.spef: $(TOP_DIR)/%.odb scripts/parasitics.tcl $(LANE_DIR)/views/pjc_lane.lef
+$(CHECKS_DIR)/pjc_top/%.spef: $(CHECK_TOP)/%.odb scripts/parasitics.tcl $(LANE_DIR)/views/pjc_lane.lef
 	@mkdir -p $(@D)
 	@echo "== top parasitics of $*, log in $(@D)/$*.parasitics.log"
-	@DEF=$(TOP_DIR)/$*.def NETLIST=$(@D)/$*.v SPEF=$@ BLOCK_LEFS="$(SRAM_LEF) $(LANE_DIR)/views/pjc_lane.lef" \
+	@DEF=$(CHECK_TOP)/$*.def NETLIST=$(@D)/$*.v SPEF=$@ BLOCK_LEFS="$(SRAM_LEF) $(LANE_DIR)/views/pjc_lane.lef" \
 	  $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit scripts/parasitics.tcl > $(@D)/$*.parasitics.log 2>&1 \
 	  || { tail -n 20 $(@D)/$*.parasitics.log; exit 1; }
 	@tail -n 1 $(@D)/$*.parasitics.log
@@ -178,12 +181,13 @@ check-clocks-top: $(TOP_TIMING_INPUTS) scripts/clock_tree.tcl scripts/clock_shif
 # Idle power
 # The bench's runs are simulated on the final netlists with the kit's cell models, each dumping the activity
 # of the whole design, and the power script compares the idle run with the workload run at the typical corner.
-POWER_DIR := build/power
+POWER_DIR ?= build/power
 POWER_THREADS ?= 8
 POWER_CORNER ?= typ
 POWER_PERIOD_NS := 0.8889
 LANE_BENCH := $(shell $(PYTHON) -c 'import json; print(*json.load(open("designs/pjc_lane.json"))["bench"]["files"])')
-TOP_BENCH := $(shell $(PYTHON) -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+TOP_DESIGN ?= design.json
+TOP_BENCH := $(shell $(PYTHON) -c 'import json; print(*json.load(open("$(TOP_DESIGN)"))["bench"]["files"])')
 
 # Extract the final lane
 $(POWER_DIR)/pjc_lane/6_final.v $(POWER_DIR)/pjc_lane/6_final.spef &: $(LANE_DIR)/6_final.odb scripts/parasitics.tcl
@@ -194,10 +198,10 @@ $(POWER_DIR)/pjc_lane/6_final.v $(POWER_DIR)/pjc_lane/6_final.spef &: $(LANE_DIR
 	@tail -n 1 $(@D)/parasitics.log
 
 # Copy the top's final netlist and parasitics, so that a layout written during a run cannot mix into it
-$(POWER_DIR)/pjc_top/6_final.v: $(TOP_DIR)/6_final.v
+$(POWER_DIR)/pjc_top/6_final.v: $(CHECK_TOP)/6_final.v
 	@mkdir -p $(@D)
 	@cp $< $@
-$(POWER_DIR)/pjc_top/6_final.spef: $(TOP_DIR)/6_final.spef
+$(POWER_DIR)/pjc_top/6_final.spef: $(CHECK_TOP)/6_final.spef
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -253,6 +257,6 @@ check-idle-power-lane: $(POWER_DIR)/pjc_lane/idle.vcd $(POWER_DIR)/pjc_lane/filt
 
 # Hashes of the final layouts, for comparing a rebuild with a release note
 # A GDS is hashed with its dates zeroed, because each write stamps new ones
-layout-hashes: $(LANE_DIR)/$(LANE_FINAL).gds $(TOP_DIR)/$(TOP_FINAL).gds scripts/gds_hash.py
-	@sha256sum $(LANE_DIR)/$(LANE_FINAL).def $(TOP_DIR)/$(TOP_FINAL).def
-	@$(PYTHON) scripts/gds_hash.py $(LANE_DIR)/$(LANE_FINAL).gds $(TOP_DIR)/$(TOP_FINAL).gds
+layout-hashes: $(LANE_DIR)/$(LANE_FINAL).gds $(CHECK_TOP)/$(TOP_FINAL).gds scripts/gds_hash.py
+	@sha256sum $(LANE_DIR)/$(LANE_FINAL).def $(CHECK_TOP)/$(TOP_FINAL).def
+	@$(PYTHON) scripts/gds_hash.py $(LANE_DIR)/$(LANE_FINAL).gds $(CHECK_TOP)/$(TOP_FINAL).gds

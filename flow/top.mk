@@ -81,7 +81,8 @@ top-signoff: $(TOP_DIR)/6_final.gds $(TOP_DIR)/synth/pjc_top.v
 # The lane's netlist and parasitics come from its final DEF. Each mode and corner is timed in a session of its
 # own, and the target fails if any of the four fails or cannot run
 STA ?= sta
-FLAT_DIR := $(TOP_DIR)/flat
+FLAT_TOP ?= $(TOP_DIR)
+FLAT_DIR := $(FLAT_TOP)/flat
 FLAT_THREADS ?= 4
 $(FLAT_DIR)/pjc_lane.spef: $(LANE_DIR)/6_final.def scripts/parasitics.tcl
 	@mkdir -p $(FLAT_DIR)
@@ -92,7 +93,7 @@ $(FLAT_DIR)/pjc_lane.v: $(FLAT_DIR)/pjc_lane.spef ;
 
 # Extract the top the same way, because the router's own extraction read hold on the lanes' outputs 16 ps
 # better than sign-off's
-$(FLAT_DIR)/pjc_top.spef: $(TOP_DIR)/6_final.def scripts/parasitics.tcl $(LANE_DIR)/views/pjc_lane.lef
+$(FLAT_DIR)/pjc_top.spef: $(FLAT_TOP)/6_final.def scripts/parasitics.tcl $(LANE_DIR)/views/pjc_lane.lef
 	@mkdir -p $(FLAT_DIR)
 	@echo "== top netlist and parasitics for flat timing, log in $(FLAT_DIR)/pjc_top.log"
 	@DEF=$< NETLIST=$(FLAT_DIR)/pjc_top.v SPEF=$@ \

@@ -1,0 +1,54 @@
+# Picture of release 1.3's change
+
+source flow/common/asap7.tcl
+read_lef $kit_tech_lef
+foreach file $kit_cell_lefs {
+  read_lef $file
+}
+foreach file $::env(BLOCK_LEFS) {
+  read_lef $file
+}
+read_def $::env(DEF)
+source $::env(PLAN)
+set block [ord::get_db_block]
+
+# Keep the nets that the change touched
+set kept {}
+foreach cell $eco_cells {
+  lassign $cell name master pins output
+  dict set kept $output 1
+  foreach {pin net} $pins {
+    dict set kept $net 1
+  }
+}
+foreach move $eco_moves {
+  dict set kept [lindex $move 2] 1
+}
+
+# Drop the grid, the supply pins, the fill and every other signal wire
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL" && ![dict exists $kept [$net getName]]} {
+    odb::dbWire_destroy $wire
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Draw the strip from the register file to the sequencer, with the channel below it
+save_image -resolution 0.1 -area {20 80 300 149.04} $::env(IMAGE)
+puts "Wrote $::env(IMAGE) with the wires of [dict size $kept] nets"
