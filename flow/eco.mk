@@ -62,11 +62,13 @@ eco-checks: $(ECO_DIR)/6_final.odb
 	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
 
 # Picture of the changed region, with the new cells and the rerouted nets drawn over the layout
-eco-images: $(ECO_DIR)/6_final_change.png
-$(ECO_DIR)/6_final_change.png: $(ECO_DIR)/6_final.odb flow/eco/image.tcl
-	@echo "== release 1.3 picture of the change"
-	@DEF=$(ECO_DIR)/6_final.def PLAN=$(ECO_DIR)/plan.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+eco-images: $(ECO_DIR)/6_final_change.png $(ECO_DIR)/6_final_sequencer.png
+$(ECO_DIR)/6_final_change.png: IMAGE_ENV = IMAGE_RESOLUTION=0.1
+$(ECO_DIR)/6_final_sequencer.png: IMAGE_ENV = IMAGE_RESOLUTION=0.03 IMAGE_AREA="170 85 260 149.04"
+$(ECO_DIR)/6_final_%.png: $(ECO_DIR)/6_final.odb flow/eco/image.tcl
+	@echo "== release 1.3 picture of the change, $*"
+	@DEF=$(ECO_DIR)/6_final.def PLAN=$(ECO_DIR)/plan.tcl IMAGE=$@ $(IMAGE_ENV) QT_QPA_PLATFORM=offscreen \
 	  BLOCK_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(TOP_LANE_VIEWS)/pjc_lane.lef" \
-	  $(OPENROAD) -no_splash -exit flow/eco/image.tcl > $(ECO_DIR)/logs/6_final_change.image.log 2>&1 \
-	  || { tail -n 20 $(ECO_DIR)/logs/6_final_change.image.log; exit 1; }
-	@tail -n 1 $(ECO_DIR)/logs/6_final_change.image.log
+	  $(OPENROAD) -no_splash -exit flow/eco/image.tcl > $(ECO_DIR)/logs/6_final_$*.image.log 2>&1 \
+	  || { tail -n 20 $(ECO_DIR)/logs/6_final_$*.image.log; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/6_final_$*.image.log

@@ -152,7 +152,7 @@ class Netlist:
                 sorted(cell for cell in self.cells if cell.startswith(master + "_"))
             connections = dict(pins)
             connections["Y"] = output
-            instances[f"eco_{name}"] = (library[0], connections)
+            instances[f"eco_gate_{name}"] = (library[0], connections)
         for instance, pin, net in moves:
             instances[instance][1][pin] = net
         return Netlist(self.path, self.cells, self, instances)

@@ -96,7 +96,7 @@ foreach cell $eco_cells {
 
   # Put a new cell where the plan says, to be legalized with every other cell held
   if {$source eq "new"} {
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_$name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_gate_$name]
     $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
     $inst setPlacementStatus PLACED
     lappend new_cells $inst

@@ -49,6 +49,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Draw the strip from the register file to the sequencer, with the channel below it
-save_image -resolution 0.1 -area {20 80 300 149.04} $::env(IMAGE)
+# Draw the box that IMAGE_AREA gives (x0 y0 x1 y1 in um), by default the strip from the register file to the
+# sequencer with the channel below it
+set area {20 80 300 149.04}
+if {[info exists ::env(IMAGE_AREA)]} {
+  set area $::env(IMAGE_AREA)
+}
+save_image -resolution $::env(IMAGE_RESOLUTION) -area $area $::env(IMAGE)
 puts "Wrote $::env(IMAGE) with the wires of [dict size $kept] nets"
