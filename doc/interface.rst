@@ -104,9 +104,12 @@ Equalizer output
 ~~~~~~~~~~~~~~~~
 
 All eight ``eq_valid<k>`` are equal in every cycle. Once high, they stay high
-in every cycle until the canceller is disabled or reset. While they are low,
-every ``eq_data<k>`` is 0. Each valid cycle carries the next frame, in order,
-with none skipped or repeated.
+in every cycle until the canceller is disabled or reset, or in release 1.3
+restarts after an alignment error. While they are low, every ``eq_data<k>`` is
+0. Within one run of valid cycles, each cycle carries the next frame, in
+order, with none skipped or repeated. After a restart the first valid frame
+is frame ``M + SETTLE`` of the new lock, and the frames before it are not
+delivered.
 
 Register file
 -------------
@@ -136,8 +139,9 @@ bit in the same cycle that its event recurs, the bit stays set.
    * - 0x000
      - ``ID``
      - RO
-     - 0x504A4301
-     - identification
+     - 0x504A4311
+     - [3:0] base revision, [7:4] metal revision, [31:8] 0x504A43
+       (``PJC`` in ASCII)
    * - 0x004
      - ``CTRL``
      - RW
@@ -191,18 +195,45 @@ bit in the same cycle that its event recurs, the bit stays set.
      - ``RETRIES``
      - RO
      - 0
-     - [15:0] failed deskew checks since the last enable
+     - [15:0] retries since the last enable, saturating at 0xFFFF
 
-``ID`` reads 0x504A4301. ``CTRL.correct`` can change at any time and takes
-effect on the next frame to reach the multipliers. ``LOOP`` can change at any
-time. ``LP``, ``TRIM`` and ``SETTLE`` are latched when an enable or a disable
-enters ``CLEAR``. A retry after a failed deskew check keeps the values latched
-at the enable. ``DESKEW0`` and ``DESKEW1`` hold the offsets of the last load, and
-``RETRIES`` clears on each enable.
+``ID`` reads 0x504A4311 in release 1.3 and 0x504A4301 in release 1.2, so you
+can tell the releases apart by its metal revision. ``CTRL.correct`` can change
+at any time and takes effect on the next frame to reach the multipliers.
+``LOOP`` can change at any time. ``LP``, ``TRIM`` and ``SETTLE`` are latched
+when an enable or a disable enters ``CLEAR``. A retry keeps the values latched
+at the enable. ``DESKEW0`` and ``DESKEW1`` hold the offsets of the last load,
+which read 0 from the start load of each enable or retry until the next
+acquisition.
+
+``RETRIES`` counts every retry. In release 1.2 a retry is a failed deskew
+check. Release 1.3 also counts each restart after an alignment error, which
+is either an ``align_error`` pulse in ``SETTLE`` or ``RUN`` or an acquisition
+window that closes without every lane's marker. ``RETRIES`` clears when
+``CTRL.enable`` changes from 0 to 1 and on the register reset, and a core reset
+leaves it as it is.
 
 Configuration writes reach the core domain without a synchronizer, because
 ``axi_clk`` is ``core_clk`` divided by two. A write of ``CTRL.enable`` while
 the sequencer is in ``CLEAR`` takes effect when ``CLEAR`` ends.
+
+Restart after an alignment error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 the canceller relocks by itself, so you need not disable and
+enable it again when ``ERRORS.align_error`` is set. Release 1.2 keeps running
+after an alignment error until you do.
+
+During a restart, ``STATUS.state`` steps through ``CLEAR`` (1) and ``START``
+(2) for 16 cycles each, then ``ACQUIRE`` (3), ``CHECK`` (4), ``SETTLE`` (5)
+and ``RUN`` (6) as after an enable. ``STATUS.locked`` is 0 from the first
+``CLEAR`` cycle until the new lock. ``STATUS.eq_valid`` falls two cycles
+later and rises again with frame ``M + SETTLE`` of the new lock.
+``STATUS.DM_DELAY`` does not change, because the restart keeps the settings
+of the enable. ``ERRORS.align_error`` is set after an alignment error and
+stays set until you clear it, while a missed acquisition window sets no bit.
+``RETRIES`` is one higher for each restart. The edge at which each of these
+changes is given in :doc:`spec`, section "Restart after an alignment error".
 
 Lane ports
 ----------
@@ -350,3 +381,27 @@ Shared resources
    * - read pointer
      - start load and step-back in one cycle
      - cannot happen: the first load after ``cfg_clear`` is always the start
+   * - sequencer (release 1.3)
+     - a restart and ``CTRL.enable`` at 0 in one core cycle
+     - the disable wins as in release 1.2: ``CLEAR`` with the settings
+       latched, ``RETRIES`` unchanged, then ``OFF``. ``ERRORS.align_error``
+       is set after an alignment error.
+   * - sequencer (release 1.3)
+     - a restart and the core reset in one core cycle
+     - the reset wins: ``OFF``, with ``cfg_enable``, ``cfg_clear`` and
+       ``locked`` low. ``RETRIES`` still counts the restart and
+       ``ERRORS.align_error`` is set, because the core reset leaves the
+       register file alone. With ``CTRL.enable`` at 1 the canceller starts
+       from ``OFF`` after the reset and latches the settings again.
+   * - sequencer (release 1.3)
+     - a restart and the register reset in one core cycle
+     - ``RETRIES`` and ``ERRORS`` stay 0. The sequencer enters ``CLEAR``
+       without latching the settings and goes to ``OFF`` when ``CLEAR`` ends,
+       because ``CTRL.enable`` falls with the register reset.
+   * - sequencer (release 1.3)
+     - ``align_error`` and the step from ``SETTLE`` to ``RUN`` in one core
+       cycle
+     - the restart wins, and ``eq_valid`` does not rise for that lock
+   * - sequencer (release 1.3)
+     - two ``align_error`` pulses from one marker round
+     - one restart, counted once, because ``locked`` is 0 at the second

@@ -358,16 +358,25 @@ rounds:
    lane. Each lane's arrival ``c_k`` within the window is recorded. If every
    lane was seen, the controller pulses ``cfg_deskew_load`` with
    ``cfg_deskew_k = max(c) - c_k`` in the cycle after the window closes. If
-   not, the round is discarded and the next window is awaited.
+   not, the enable sequence restarts from its clear state as a retry (see
+   "Restart after an alignment error" below). Release 1.2 discards the round
+   and waits for the next window instead.
 2. Check. The next window must see all eight markers in one cycle. That marker
    frame is the lock frame ``M``: the estimator starts with it, and deskew
    counts as locked. Otherwise the controller counts a retry and restarts the
    enable sequence from its clear state.
 
 After lock the controller keeps checking every marker round. A round in which
-the lanes disagree sets ``align_error`` in ``ERRORS``, and so do 300 core
-cycles without a marker, counted from the last marker or the last time-out. The canceller keeps running, and software
-decides whether to re-enable.
+the lanes disagree pulses ``align_error`` for one cycle, and so do 300 core
+cycles without a marker, counted from the last marker or the last time-out.
+Each pulse sets ``align_error`` in ``ERRORS``. In release 1.3 the first pulse
+after lock also restarts the enable sequence from its clear state. In release
+1.2 the canceller keeps running, and software decides whether to re-enable.
+
+The controller sees a slip only at the next marker round. The frames up to
+that round (at most 256) still leave with ``eq_valid`` high and the slipped
+lane out of step, and so do the stale words that a lane whose ``rx_clk`` has
+stopped reads until the time-out.
 
 Enable sequence
 ---------------
@@ -393,13 +402,15 @@ The enable sequencer runs on the ungated core clock. Its states are:
      - the start load has been sent
    * - ``ACQUIRE``, ``CHECK``
      - deskew rounds
-     - lock, or a failed check (to ``CLEAR``)
+     - lock, or a failed check (to ``CLEAR``), or in release 1.3 an
+       acquisition window without every lane's marker (to ``CLEAR``)
    * - ``SETTLE``
      - estimator running, ``est`` held at 0
-     - frame ``M + SETTLE`` is estimated
+     - frame ``M + SETTLE`` is estimated, or in release 1.3 ``align_error``
+       (to ``CLEAR``)
    * - ``RUN``
      - ``eq_valid`` high from frame ``M + SETTLE`` on
-     - ``CTRL.enable`` is 0
+     - ``CTRL.enable`` is 0, or in release 1.3 ``align_error`` (to ``CLEAR``)
    * - any
      - on ``CTRL.enable`` at 0: ``cfg_enable`` low at once, then ``CLEAR``
        and ``OFF``
@@ -409,9 +420,87 @@ The clock gates open on ``cfg_enable`` or ``cfg_clear`` or their domain's
 reset, so every clear and synchronous reset reaches the flops behind them.
 ``eq_valid`` falls two cycles after ``cfg_enable`` falls, and ``eq_data`` is 0
 whenever ``eq_valid`` is low. Frames before ``M + SETTLE`` are never marked
-valid. On a new enable, the first valid word is frame ``M + SETTLE`` of the
-new lock. The loop gains ``KP`` and ``KI`` can change while running.
-``LP_SHIFT``, ``DM_TRIM`` and ``SETTLE`` take effect at the next enable.
+valid. On a new enable or a restart, the first valid word is frame
+``M + SETTLE`` of the new lock. The loop gains ``KP`` and ``KI`` can change
+while running. ``LP_SHIFT``, ``DM_TRIM`` and ``SETTLE`` take effect at the
+next enable.
+
+Restart after an alignment error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 lets the sequencer relock by itself, and ``ID`` tells it from
+release 1.2 (:doc:`interface`, section "Register file"). It is built on
+release 1.2's routed top: the lane, the ports, the floorplan, the clock trees
+and every placed cell stay as they are, and six new cells in free sites and
+one spare cell carry the change.
+
+A lane that slips after lock corrupts every frame until the lanes are aligned
+again, and after an ADC relink the markers return with a new spread that the
+running canceller never takes. A line card reacts in milliseconds, so
+release 1.3 restarts the sequence without waiting for software. While
+``CTRL.enable`` is 1, two events restart it:
+
+* an ``align_error`` pulse while the sequencer is locked, that is in
+  ``SETTLE`` or ``RUN``
+* in ``ACQUIRE``, an acquisition window whose last cycle passes without the
+  marker of every lane
+
+A restart takes the same path as a disable, so the sequencer goes to
+``CLEAR``, the deskew controller returns to its idle phase, and the lanes and
+the estimator clear. It differs from a disable in three ways. The sequence
+goes on to ``START`` when ``CLEAR`` ends, the settings latched at the enable
+are kept (values written to ``LP``, ``TRIM`` and ``SETTLE`` since then wait
+for the next enable), and ``RETRIES`` counts it as a retry, saturating at
+0xFFFF. An alignment error also sets ``ERRORS.align_error`` as in release
+1.2. A missed window sets no error bit.
+
+The restart on a missed window covers a relock that falls while an ADC relink
+has stopped ``rx_clk``. The write side of that lane's buffer then misses the
+clear, and once its clock runs again its latency is arbitrary against the
+other lanes, so no window would see every lane and ``ACQUIRE`` would never
+end. Each retry clears the buffers again, and the first one after every clock
+runs aligns the lanes. While no lane delivers a marker, no window opens and
+the sequencer waits in ``ACQUIRE`` without counting.
+
+In the table below, cycle 0 is the core cycle in which ``align_error`` is high
+or the acquisition window's last cycle. Edge ``n`` is the ``n``-th rising
+``core_clk`` edge after the one that starts cycle 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Change
+   * - 1
+     - ``CLEAR`` (``STATUS.state`` 1), ``cfg_enable`` 0, ``cfg_clear`` 1 and
+       ``locked`` 0. ``RETRIES`` one higher unless it is 0xFFFF, and
+       ``ERRORS.align_error`` 1 after an alignment error.
+   * - 3
+     - every ``eq_valid<k>`` 0 and ``eq_data<k>`` 0
+   * - 17
+     - ``START`` (``STATUS.state`` 2), ``cfg_enable`` 1, ``cfg_clear`` 0
+   * - 33
+     - ``ACQUIRE`` (``STATUS.state`` 3), start load requested
+   * - 34
+     - start load at the lanes (``cfg_deskew_load``), ``DESKEW0`` and
+       ``DESKEW1`` read 0, deskew controller acquiring
+   * - 39
+     - first edge at which a lane's marker can reach the deskew controller
+
+From edge 1 on, the sequence is the one that an enable runs from ``CLEAR``,
+without the latch.
+The next acquisition window opens on the first marker that reaches the deskew
+controller at edge 39 or later. When that window sees every lane, the next
+round is checked, and ``eq_valid`` rises again with frame ``M + SETTLE`` of
+the new lock. A disagreeing round can pulse ``align_error`` in cycle 1 as
+well, but ``locked`` is 0 by then, so the round restarts the sequence once and
+counts once. A lane whose markers stay outside the window makes every window a
+retry, and ``RETRIES`` then keeps growing while ``STATUS.state`` never reaches
+5 (``SETTLE``).
+
+A restart can meet a disable, a reset or the step from ``SETTLE`` to ``RUN``
+in cycle 0. The outcomes are given in :doc:`interface`, section "Shared
+resources".
 
 Clocks
 ------
