@@ -49,11 +49,11 @@ include tools/flow.mk tools/sim.mk
 # Top level, once its flow exists
 -include tools/top.mk flow/top.mk flow/checks.mk tools/checks.mk flow/ci.mk
 
-# Hand-off views for chip integration
--include flow/handoff.mk tools/handoff.mk
-
 # Release 1.3's change on release 1.2's top
 -include flow/eco.mk tools/eco.mk
+
+# Hand-off views for chip integration
+-include flow/handoff.mk tools/handoff.mk
 
 # Whole sign-off
 # Every level is built from its RTL to GDS and the lane's views are written. Release 1.2's top is built as the

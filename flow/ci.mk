@@ -3,9 +3,9 @@
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-function-lane ci-function-top ci-gates ci-reset-x ci-floorplan ci-early-top
+.PHONY: ci ci-model ci-function-lane ci-function-top ci-function-eco ci-gates ci-reset-x ci-floorplan ci-early-top
 
-ci: ci-model ci-function-lane ci-function-top ci-gates ci-reset-x ci-lane ci-floorplan ci-early-top
+ci: ci-model ci-function-lane ci-function-top ci-function-eco ci-gates ci-reset-x ci-lane ci-floorplan ci-early-top
 	@echo "== CI passed"
 
 # Check the reference model and regenerate its cases
@@ -25,6 +25,12 @@ ci-function-top:
 	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --only lock,design,bench,coverage --out $(CI_DIR)/pjc_top 2>&1 | tail -n 30
 	@echo "== top mutants"
 	$(SIGNOFF) run -j 12 signoff/pjc_top.toml --only mutants --out $(CI_DIR)/pjc_top.mutants 2>&1 | tail -n 30
+
+# Apply release 1.3's patches and run its bench on the patched RTL
+ci-function-eco: eco-sources
+	@echo "== release 1.3 function: design, bench, coverage"
+	$(SIGNOFF) run -j 8 signoff/pjc_top_eco.toml --only design,bench,coverage --out $(CI_DIR)/pjc_top_eco 2>&1 \
+	  | tail -n 30
 
 # Check that the root clock gates close while the block is disabled
 # The sign-off's bench may not look inside the design, so the gate checkers run only in the project's bench

@@ -9,20 +9,29 @@ ECO_COPIED := rtl tb model tests/cases
 .PHONY: eco-sources
 
 # Copy the frozen sources and apply the release's patches
+# The copy is made beside the old one and only files whose content changed are replaced, and the RTL's stamp
+# changes only with the RTL's content, so that a bench patch leaves the synthesis and the layout alone
 $(ECO_SRC)/.applied: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f 2>/dev/null)
 	@echo "== release 1.3 sources"
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do echo "apply $$patch"; patch -s -p1 -d $(ECO_SRC) < $$patch; done
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new/tests $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC).new/
+	cp -r tests/cases $(ECO_SRC).new/tests/
+	for patch in $(ECO_PATCHES); do echo "apply $$patch"; patch -s -p1 -d $(ECO_SRC).new < $$patch; done
+	cd $(ECO_SRC).new && find . -type f | while read -r file; do \
+	  cmp -s "$$file" "$(CURDIR)/$(ECO_SRC)/$$file" || install -D -m 644 "$$file" "$(CURDIR)/$(ECO_SRC)/$$file"; \
+	done
+	rm -rf $(ECO_SRC).new
 	touch $@
+$(ECO_SRC)/.rtl: $(ECO_SRC)/.applied
+	@cd $(ECO_SRC) && sha256sum rtl/*.sv tb/fakeregfile_128x64.sv > .rtl.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "release 1.3 RTL changed"; fi
 
-eco-sources: $(ECO_SRC)/.applied
+eco-sources: $(ECO_SRC)/.rtl
 
 # Find the nets and write the connection plan, checked against the patched RTL's synthesis
 # The restart path takes new cells in free sites, since the spares alone missed setup at the slow corner by
-# 265 ps; ECO_CELLS=spares repeats that metal-only attempt
+# 265 ps (run record r19); ECO_CELLS=spares repeats that metal-only attempt
 ECO_CELLS ?= new
 ECO_LIBERTY := $(shell tclsh <<< 'source flow/common/asap7.tcl; puts [kit_liberty slow]')
 $(ECO_DIR)/plan.tcl: $(TOP_DIR)/6_final.v $(ECO_DIR)/synth/pjc_top.v $(TOP_DIR)/synth/pjc_top.v scripts/eco_plan.py

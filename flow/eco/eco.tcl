@@ -183,7 +183,13 @@ if {[llength $new_cells]} {
   }
   foreach inst $new_cells {
     lassign [centre $inst] new_x new_y
-    puts [format "eco: %-22s placed at (%.1f, %.1f) um" [$inst getName] $new_x $new_y]
+    set registers [dict get $eco_serves [string range [$inst getName] 9 end]]
+    set distances [lmap register $registers {
+      lassign [centre [$block findInst $register]] register_x register_y
+      expr {abs($register_x - $new_x) + abs($register_y - $new_y)}
+    }]
+    puts [format "eco: %-22s placed at (%.1f, %.1f) um; %d registers %.1f to %.1f um away" [$inst getName] \
+      $new_x $new_y [llength $registers] [tcl::mathfunc::min {*}$distances] [tcl::mathfunc::max {*}$distances]]
   }
   filler_placement $fill_cells
   global_connect
