@@ -4,7 +4,7 @@ ECO_RTL = $(ECO_SRC)/rtl/pjc_pkg.sv $(filter-out $(ECO_SRC)/rtl/pjc_pkg.sv,$(sor
 
 # Synthesize the patched RTL alone as the equivalence reference of the changed netlist
 # The same script and settings as the frozen top's synthesis, so that registers keep their names
-$(ECO_DIR)/synth/pjc_top.v: $(ECO_SRC)/.applied tools/synth.tcl flow/common/asap7.tcl $(TOP_SDC)
+$(ECO_DIR)/synth/pjc_top.v: $(ECO_SRC)/.rtl tools/synth.tcl flow/common/asap7.tcl $(TOP_SDC)
 	@mkdir -p $(ECO_DIR)/logs $(ECO_DIR)/synth
 	@echo "== release 1.3 synthesis of the patched RTL, log in $(ECO_DIR)/logs/synth.log"
 	rm -f $@ $(ECO_DIR)/synth/1_synth.v
