@@ -22,6 +22,10 @@ eco-sources`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and
        ``acquire_miss = window_last && !all_seen``; ``ID`` is 0x504A4311
    * - ``tb.patch``
      - the bench's runs of release 1.3 (:doc:`../tb/README`)
+   * - ``tb_reset_x.patch``
+     - the four-state reset check's ``ID`` value, 0x504A4311
+       (``tests/reset_x_check.sh`` with ``CONFIG=signoff/pjc_top_eco.toml``
+       and ``BENCH=build/eco/src/tb``, which CI runs)
 
 The RTL patch writes the same logic at the same registers as the layout's
 change, so that the register-by-register equivalence holds from every start

@@ -41,9 +41,11 @@ ci-gates:
 	LANE_BENCH_BUILD=$(CI_DIR)/bench_lane bash tests/run_lane_bench.sh
 
 # Check that no control output of the top is unknown after reset, in four states
-ci-reset-x:
+ci-reset-x: eco-sources
 	@echo "== four-state reset check"
 	bash tests/reset_x_check.sh
+	@echo "== four-state reset check of release 1.3"
+	CONFIG=signoff/pjc_top_eco.toml BENCH=$(ECO_SRC)/tb WORK=$(CI_DIR)/reset_x_eco bash tests/reset_x_check.sh
 
 # Hold the lane, placed and stitched by ci-lane, to the floorplan and scan targets
 ci-floorplan: ci-lane

@@ -1,5 +1,6 @@
-# Release 1.3: metal-only change on release 1.2's top
-# The frozen sources stay as they are; the change is the patches in eco/, applied to a copy under build/.
+# Release 1.3: the relock change on release 1.2's top
+# The frozen sources stay as they are; the change is the patches in eco/, applied to a copy under build/. The
+# layout change adds six cells, so release 1.3 needs every mask layer.
 
 ECO_SRC := build/eco/src
 ECO_DIR := build/pjc_top_eco

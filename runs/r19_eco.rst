@@ -125,7 +125,8 @@ Release 1.3's change
        ``RETRIES``
      - (190.8, 141.1)
    * - ``spare_0_ao22x1``
-     - bit 4 of the read word ORed with bit 30 (``ID``)
+     - bit 4 of the read word ORed with the decode of index 0, the function
+       of the read word's bit 30, which ``ID`` alone drives
      - (61.3, 140.0)
 
 ``enable_seen`` and the retry term keep the raw enable, and the
@@ -135,10 +136,18 @@ new NAND2, so the next state of every register equals the patch's
 restart)``). The plan script compared all 2,351 registers' next states with
 the synthesized patched RTL over 8,192 random patterns before the layout was
 touched; the sign-off's ``equiv`` and ``rtl`` checks then proved them.
-The legalizer placed the cells within 16 um of where the plan put them, and
-23 fill cells changed. The router rerouted the 18 touched nets and 38
-untouched neighbours (56 nets), on M1 to M7; V7, M8, V8 and M9 are
-unchanged.
+The legalizer placed the cells within 19 um of where the plan put them
+(``eco_gate_no_bump`` moved farthest, from (206.8, 143.7) um), and 23 fill
+cells changed, all within two rows of the new cells. The router rerouted the
+18 touched nets and 38 untouched neighbours (56 nets), on M1 to M7; V7, M8,
+V8 and M9 and every supply wire are unchanged. The neighbours are
+``_00116_ _00150_ _00388_ _03148_ _04455_ _04456_ _04459_ _04476_ _05301_
+_05323_ _05672_ _13339_``, lane 3's output bits ``eq_data3[44]``, ``[53]``
+and ``[68]``, the scan chain's ``lane_chain_delay_net9919``, and ``net1593
+net1602 net1748 net1758 net2418 net2427 net2747 net2757 net3193 net3341
+net3529 net3746 net427 net5940 net631 net701 net821 net8248 net831 net8500
+net8502 net8504``; the sign-off's output and scan-shift slack items passed
+on them.
 
 .. figure:: img/r19_change.png
 

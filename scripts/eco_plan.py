@@ -319,10 +319,11 @@ def compare(label, left, right):
     left_data = data_nets(left.netlist)
     right_data = data_nets(right.netlist)
     common = sorted(set(left_data) & set(right_data))
+    unmatched = sorted(set(left_data) ^ set(right_data))
+    if unmatched:
+        fail(f"{label}: {len(unmatched)} registers on one side only, first {unmatched[:5]}")
     differing = [name for name in common if left.value(left_data[name]) != right.value(right_data[name])]
     print(f"eco plan: {label}: {len(common)} registers compared, {len(differing)} differ")
-    if len(common) < 0.9 * len(right_data):
-        fail(f"{label}: only {len(common)} of {len(right_data)} registers matched by name")
     return common, differing
 
 

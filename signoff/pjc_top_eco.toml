@@ -41,8 +41,10 @@ max = 0
 figure = "cells_added"
 max = 6
 
+# The 18 touched nets and the 38 neighbours that the router rerouted beside them (run record r19)
 [[goal]]
 figure = "nets_rerouted"
+max = 56
 
 [[mode]]
 name = "func"

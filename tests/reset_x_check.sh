@@ -4,7 +4,10 @@
 set -u
 cd "$(dirname "$0")/.."
 
-work=build/bench_lane/reset_x
+# Release 1.3 runs with CONFIG=signoff/pjc_top_eco.toml BENCH=build/eco/src/tb WORK=build/bench_eco/reset_x
+config=${CONFIG:-signoff/pjc_top.toml}
+bench=${BENCH:-tb}
+work=${WORK:-build/bench_lane/reset_x}
 top=pjc_reset_x_tb
 seed=1
 mkdir -p "$work"
@@ -29,7 +32,7 @@ command_line=$(echo "$definition" | sed -E 's/^[[:space:]]*FOURSTATE_SIM[[:space
 # List the sources: the top's design file list, the SRAM model, the clock gate cell and the bench
 cell_model="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 filelist="$work/files.f"
-if ! python3 - signoff/pjc_top.toml >"$filelist" <<'PYTHON'; then
+if ! python3 - "$config" >"$filelist" <<'PYTHON'; then
 import json
 import sys
 import tomllib
@@ -39,11 +42,11 @@ with open(sys.argv[1], "rb") as handle:
 with open(design) as handle:
     print("\n".join(json.load(handle)["files"]))
 PYTHON
-  echo "FAIL reset_x: no RTL file list through signoff/pjc_top.toml"
+  echo "FAIL reset_x: no RTL file list through $config"
   result fail
 fi
 echo "sources: $(wc -l <"$filelist") RTL files of pjc_top"
-printf '%s\n' tb/fakeregfile_128x64.sv "$cell_model" tb/pjc_reset_x_tb.sv >>"$filelist"
+printf '%s\n' "$bench/fakeregfile_128x64.sv" "$cell_model" "$bench/pjc_reset_x_tb.sv" >>"$filelist"
 while read -r file; do
   if [ ! -f "$file" ]; then
     echo "FAIL reset_x: missing $file"

@@ -1,4 +1,4 @@
-# pjc_top release 1.3 metal-only change
+# pjc_top release 1.3 change
 
 set stage 6_final
 set stage_input [file normalize $::env(ECO_START)]
@@ -20,6 +20,23 @@ proc cell_places {} {
   return $places
 }
 set places_before [cell_places]
+
+# Note the supply nets' wires, to compare at the end
+proc supply_wires {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set wires [$net getName] [lsort $boxes]
+  }
+  return $wires
+}
+set supply_before [supply_wires]
 
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
@@ -231,6 +248,13 @@ if {$changed} {
   error "eco: $changed cells were removed, moved or resized"
 }
 puts "eco: [dict size $places_after] cells, $added added, $fill_changed fill cells changed, none moved, removed or resized"
+
+# Show that the supply nets' wires are as they were
+set supply_after [supply_wires]
+if {$supply_after ne $supply_before} {
+  error "eco: the supply nets' wires changed"
+}
+puts "eco: [tcl::mathop::+ {*}[lmap {net boxes} $supply_after { llength $boxes }]] supply wire shapes unchanged"
 
 # Write the spares taken
 set channel [open [file join $reports_dir eco.spares.tsv] w]
