@@ -29,7 +29,16 @@ proc supply_wires {} {
     set boxes {}
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set shape [$via getName]
+        } else {
+          set shape [[$box getTechLayer] getName]
+        }
+        lappend boxes [list $shape [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
     dict set wires [$net getName] [lsort $boxes]
