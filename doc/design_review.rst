@@ -11,7 +11,10 @@ same way, first on its budgets (DR-15 to DR-19) and then on concrete cases,
 and gave findings R5-1 to R5-13. The outline recovery of release 1.2, which
 sizes the top's channels and margins to what they carry, was reviewed on its
 plan (DR-20 to DR-23) and then, independently of the floorplan's changes, on
-its first layouts (R6-1 to R6-8). Each
+its first layouts (R6-1 to R6-8). Release 1.3's relock change was reviewed on
+its plan (DR-24 to DR-28), and its netlist change was read against the
+patched RTL and broken with concrete cases, independently of the change's
+script and before the sign-off runs that decide it (R7-1 to R7-7). Each
 finding below was worked through as a concrete case. The table gives the failing case, its severity, the fix now in
 :doc:`spec`, and the test or run that covers it. Bench runs are named by their
 plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
@@ -700,3 +703,119 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
      - :doc:`floorplan` is corrected; the offset table is run again on the
        release layout.
      - Run record r17.
+   * - DR-24
+     - high
+     - The spare groups beside the control region (180 and 270 um) hold two
+       each of NAND2, NOR2, INV and AO22 and two buffers. Forcing six register
+       inputs plus the relock term and the ``RETRIES`` increment needs 9 to 17
+       cells, with only the two AO22 able to AND or OR in one cell.
+     - The restart goes through the sequencer's disable path: every
+       next-state input that reads ``enable`` reads ``enable && !restart``
+       but ``enable_seen``, and only the settings latch and the ``RETRIES``
+       increment change besides. The layout needs seven cells. On spares
+       alone the acquisition path missed setup at SS by 265 ps, so six new
+       cells in free sites carry the restart path, with every start cell kept
+       in place, and the ID bit takes a spare.
+     - Run record r19 (spare use, the metal-only attempts and their paths);
+       the sign-off's ``slack``, ``frozen`` and goals on the changed top, run
+       record r20.
+   * - DR-25
+     - high
+     - The sequencer's flops have no reset pin, so a gate placed after the
+       synchronous reset overrides it: ``core_reset`` in the cycle of an
+       ``align_error`` pulse in ``RUN`` would load ``CLEAR`` where the RTL
+       loads ``OFF``. A patch written as behaviour also differs from a forced
+       netlist in unreachable states, which register-by-register equivalence
+       compares.
+     - The restart enters through the disable path, ahead of the reset, and
+       the RTL patch writes the same logic at the same registers. The plan
+       script compares every register's next state of the changed netlist
+       with the synthesized patch before the layout is touched.
+     - The sign-off's ``equiv`` and ``rtl`` on the changed top; the bench run
+       ``core_reset`` with the core reset in the cycle of a marker time-out,
+       run record r20.
+   * - DR-26
+     - medium
+     - The group at 60 um holds four logic cells, and decoding ``ID``'s index
+       takes at least nine.
+     - Bit 30 of the read word is 1 for ``ID`` alone, so bit 4 takes the
+       decode of index 0 through one spare AO22 wired as an OR, and the RTL
+       patch is the new ``ID`` value.
+     - The sign-off's ``equiv``; the bench runs ``regs``, ``reset_min`` and
+       ``axi_reset``, which read ``ID``, run record r20.
+   * - DR-27
+     - medium
+     - A relock on a marker time-out can fall while an ADC relink has stopped
+       ``rx_clk``. That lane's buffer misses its flush, its latency after the
+       restart is arbitrary, every window is discarded and ``ACQUIRE`` never
+       ends.
+     - A discarded acquisition window also restarts as a retry, through the
+       same path (``window_last && !all_seen``).
+     - The bench run ``deskew``, which stops every ``rx_clk`` for 2,000
+       cycles across a relock with the lanes restarting 12 cycles apart and
+       sees the canceller run again, run record r20.
+   * - DR-28
+     - medium
+     - The plan ran the change on the routed top, but fill is added only at
+       the final stage, so the changed layout would hold every filler that
+       the start lacks and the base-layer comparison would fail.
+     - The change starts from release 1.2's final, filled database and saves
+       before extraction, as the final stage does. Fill gives up sites only
+       where a new cell stands, and the sign-off does not count fill as a
+       start cell.
+     - The sign-off's ``frozen`` check and goals on the changed top (6 cells
+       added, none moved, removed or resized), run records r19 and r20.
+   * - R7-1
+     - medium
+     - The change adds six cells in sites that hold fill in release 1.2, but
+       the make include and the stage still called it metal-only, and the
+       README and the integration notes said nothing of release 1.3. Masks
+       ordered as for a metal-only change would leave ``eco_enable_run_n``
+       and ``eco_no_bump`` floating at the sequencer's inputs.
+     - The comments are corrected, and the README and :doc:`integration`
+       state that release 1.3 needs every mask layer.
+     - Run record r20.
+   * - R7-2
+     - medium
+     - The four-state reset check did not run on release 1.3, and its bench
+       expects the old ``ID``, so it failed on the patched RTL.
+     - ``eco/tb_reset_x.patch`` takes the new ``ID``, and CI runs the check
+       on the patched sources as well. It passed on the patched RTL and, in
+       a scratch run, on the changed netlist.
+     - ``ci-reset-x``.
+   * - R7-3
+     - low
+     - The frozen table holds only V7 to M9, so the supply grid on M1 to M7
+       and the signal wires there are not compared, and the count of
+       rerouted nets had no bound.
+     - The change stage compares every supply wire before and after (96,762
+       shapes unchanged; seen failing on a removed VDD box), the goal bounds
+       the rerouted nets at 56, and run record r19 names the 38 neighbours.
+     - Run records r19 and r20.
+   * - R7-4
+     - low
+     - The plan script compared only the registers found in both netlists by
+       name, so a cloned register under a new name would have been skipped.
+     - It fails on any register found on one side only (seen failing on a
+       renamed copy of ``u_sequencer.locked``).
+     - ``make eco-plan``.
+   * - R7-5
+     - low
+     - Run record r19 gave the legalizer's moves as within 16 um (one cell
+       moved 19 um) and named bit 30 where the plan takes the decode of
+       index 0.
+     - The record is corrected.
+     - Run record r19.
+   * - R7-6
+     - high
+     - The first frozen table listed the layers that the change uses under
+       ``layers``, which the check holds unchanged, and named fill as an
+       exception, which matched nothing. 13 items failed.
+     - The table holds V7 to M9 and names no exception.
+     - The sign-off's ``frozen``, run records r19 and r20.
+   * - R7-7
+     - high
+     - In the first build each new cell bore the name of its output net,
+       which the sign-off's netlist reader and both simulators refuse.
+     - New cells are named ``eco_gate_*``.
+     - The sign-off's logic checks, run record r19.

@@ -541,10 +541,11 @@ The tie cell stands in the channel's first row above the SRAM, because the
 gap has no rows.
 
 The clearance is one step of the blocks' 0.192 um origin step. Nothing of the
-two blocks meets across it: the lane's metal stays at least 0.216 um inside
-its edge, and the SRAM has no layout of its own in the merged GDS and its
-grid's straps end 0.42 um or more inside it, so the top's DRC at that edge
-sees at least 0.408 um between metal of the two. The floorplan script then
+two blocks meets across it. The SRAM has no layout of its own in the merged
+GDS, only its LEF pins, whose M4 supply pins stop 0.048 um inside its edge.
+Measured in the GDS at SRAM 1's edge, the nearest metal of the two blocks is
+0.301 um apart on M4 and 0.504 um on M5 (run record r18), and the top's DRC
+passed in every drawn window that held an SRAM's edge. The floorplan script then
 takes the smallest channel on the 0.576 um step whose gap holds a track for
 every net.
 
