@@ -11,9 +11,20 @@ lanes. The block routes on M2 to M7 and carries its supply grid up to M9. You
 place it as one macro from the views that ``make handoff`` writes, and time it
 with its Liberty views and their constraints.
 
-The figures below come from the layouts and sign-off runs of release 1.2
-(run record r17) where they name no other run. Every figure that rests on the
-SRAM's typical-only model is an estimate.
+The hand-off is release 1.3, which restarts the enable sequence by itself
+after an alignment error (:doc:`spec`, section "Restart after an alignment
+error") and reads 0x504A4311 in ``ID``. It is built on release 1.2's routed
+top and keeps its ports, pins, outline, floorplan, clock trees and the place
+of every cell, and the lane is release 1.2's, bit for bit. It adds six cells
+in sites that hold fill in release 1.2, so release 1.3 needs every mask
+layer. A mask set that takes only release 1.3's metals would leave two of the
+sequencer's new nets floating. The top's LEF is release 1.2's (run record
+r20).
+
+The figures below come from the layouts and sign-off runs of release 1.3
+(run record r20) where they name no other run, and equal release 1.2's (run
+record r17) unless they say otherwise. Every figure that rests on the SRAM's
+typical-only model is an estimate.
 
 Clocks
 ------
@@ -550,9 +561,12 @@ final layouts it gave these worst slacks.
 Open items
 ----------
 
-* Both levels give SIGNOFF PASS. The top's starting utilization, 27.2%
-  against the specification's 52%, stands among the project's pending items
-  with its figure and cause.
+* The design is not signed off on one item. Both levels give SIGNOFF PASS,
+  but ``make check-utilization`` fails: the top's starting utilization is
+  27.3% of its logic rows against the specification's 52% (27.2% in release
+  1.2), because the rows are the strip's, whose height routing and the clock
+  trunks set. It stands among the project's pending items with its figure
+  and cause.
 * The block's drop stays within its share only for the array offsets that
   "Supplies and bumps" names.
 * Exceptions that end inside the block are left out of the timing views
