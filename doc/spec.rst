@@ -406,8 +406,9 @@ The enable sequencer runs on the ungated core clock. Its states are:
        acquisition window without every lane's marker (to ``CLEAR``)
    * - ``SETTLE``
      - estimator running, ``est`` held at 0
-     - frame ``M + SETTLE`` is estimated, or in release 1.3 ``align_error``
-       (to ``CLEAR``)
+     - frame ``M + SETTLE`` enters the estimator, 5 cycles after it leaves
+       the lane buffers and before its estimate is done, or in release 1.3
+       ``align_error`` (to ``CLEAR``)
    * - ``RUN``
      - ``eq_valid`` high from frame ``M + SETTLE`` on
      - ``CTRL.enable`` is 0, or in release 1.3 ``align_error`` (to ``CLEAR``)

@@ -10,53 +10,60 @@ eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 
 ![The top of release 1.2: the eight lanes, the SRAMs in the channels beside them and the cells of the north strip and the channels, drawn without the power grid, the supply pins, the signal wires and the fill](runs/img/r17_top_final.png)
 
-Release 1.2 (run record [r17](runs/r17_release.rst)) was built from a clean
-checkout of commit `ccdfaf1`. Both levels' whole sign-off gives SIGNOFF
-PASS: the lane's, and the top's, whose die is now 452.358 x 149.040 um
-(67,419 um2) within the 67,500 um2 outline. Every project check passes except
-the top's starting utilization (27.2% against 52%), which
-`make check-utilization` and the utilization line of
-`make check-floorplan-top` report and which stands in `signoff/pending`.
-`signoff run --release` was run on both levels; [r17](runs/r17_release.rst)
-records what it said.
+Release 1.3 (run record [r20](runs/r20_release.rst)) was built from a clean
+checkout of commit `@RELEASE@`. It makes the sequencer restart by itself
+after an alignment error or a missed acquisition window, and reads
+0x504A4311 in `ID`. The lane's and the changed top's whole sign-off give
+SIGNOFF PASS, and so do their release runs (`signoff run --release`).
 
-## Release 1.2
+**The design is not signed off on one item.** By the project's own rule it
+is signed off when both levels give SIGNOFF PASS and every project check
+passes, and `make check-utilization` fails: the top's starting utilization is
+27.3% of its logic rows against the specification's 52% (27.2% in release
+1.2). The logic rows are the strip's, whose height routing and the clock
+trunks set; a lower strip that also routed gave 89 ps of skew across the
+hierarchy against the 80 ps that the release keeps
+([r16](runs/r16_outline.rst)). The item stands in `signoff/pending`.
 
-Release 1.2 keeps the function, every block port, the lane (its DEF, LEF
-and Liberty bit for bit, its GDS in all but the dates of its records) and
-the bench of release 1.1 (`6708f2f`, which
-stays buildable from its commit), and sizes the top's width to what it
-carries ([doc/floorplan.rst](doc/floorplan.rst), "Sizes"; run record
-[r16](runs/r16_outline.rst)):
+## Release 1.3
 
-- Channels 1 to 6 are 9.216 um instead of 11.52 um: the SRAM, a 0.192 um
-  clearance to the lane on its west and a 0.664 um pin gap with a track for
-  each of the 17 nets that turn there. Channels 0 and 7 take one more x step
-  for the wrap buses' read data, and the east margin is 1.998 um for lane 7's
-  48 east inputs on M5 and M7, instead of 6 um. The floorplan script derives
-  these and counts the free tracks of every gap and margin on the built grid.
-- Each SRAM's 64 mask pins share one tie cell (512 before); the lanes' write
-  data nets to the SRAMs are single wires kept from the repairs, and the SRAM
-  trunk runs 45 ps ahead of the clock target to keep their hold.
-- The route calls the router a second time where its first call leaves
-  violations, and the balance stage also centres each lane's scan-shift
-  offset in its budget.
-- The bump map follows the die (27 pads), and the whole offset table of the
-  drop analysis was run on the release layout; eight of the ten offsets stay
-  within the top's 2.3% ([doc/integration.rst](doc/integration.rst)).
-- The release picture leaves out the supply pins and the fill, the routed
-  layers are judged on the routed layout in `make checks` (not judged, and
-  said so, on a placement), and the release note names the hashes of the
-  layouts (`make layout-hashes`).
+Release 1.3 is built on release 1.2's final, filled top (`ccdfaf1`, run
+record [r17](runs/r17_release.rst)), which `make` still rebuilds bit for
+bit from the frozen sources: the lane, the ports, the pins, the outline, the
+floorplan, the clock trees and the place of every cell stay as they are.
 
-Open, with its figure: the top's starting utilization, 27.2% against 52%.
+- The change is written as patches in `eco/` (RTL, bench, the reset check's
+  bench), which `make` applies to a copy under `build/eco/src`; the patched
+  RTL is synthesized alone as the equivalence reference. The specification
+  and [doc/interface.rst](doc/interface.rst) give the restart's cycle-level
+  outcome and what software sees.
+- `scripts/eco_plan.py` finds the nets by their function and checks every
+  register's next state of the changed netlist against the patched RTL, and
+  `flow/eco/eco.tcl` changes release 1.2's final database: it reconnects,
+  legalizes only the new cells, routes the touched nets again and saves
+  before extraction.
+- The spares alone missed setup at SS by 265 ps at best on the acquisition
+  path ([r19](runs/r19_eco.rst)), so six new cells in free sites carry the
+  restart path and one spare carries the `ID` bit. This is a base-layer
+  change: **release 1.3 needs every mask layer**
+  ([doc/integration.rst](doc/integration.rst)).
+- Its sign-off configuration (`signoff/pjc_top_eco.toml`) includes the same
+  locked limits, holds the placement, clock tree, ports, pins, pin order,
+  outline and the layers V7 to M9 against release 1.2's final database, and
+  bounds the change: 6 cells added, none moved, removed or resized, 56 nets
+  rerouted.
+- The sign-off's DRC draws of release 1.2's layout were read out, and
+  further draws run until each SRAM's west edge was judged at least once
+  (twelve draws, [r18](runs/r18_drc_edges.rst)).
+
+![The changed region of release 1.3, from the register file to the sequencer and channel 3, with the touched nets' wires](runs/img/r19_change.png)
 
 ## Targets and results
 
-Figures come from the release run on commit `ccdfaf1` (run record
-[r17](runs/r17_release.rst)). Every figure that involves the SRAMs rests on
-their typical-only timing view and their assumed power, so those are
-estimates.
+Figures come from the release run of release 1.3 on commit `@RELEASE@`
+(run record [r20](runs/r20_release.rst)); the top's are those of the
+changed top. Every figure that involves the SRAMs rests on their
+typical-only timing view and their assumed power, so those are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -81,7 +88,7 @@ estimates.
 | Lane outline | <= 6,050 um2 | 6,046.6 um2 | lane sign-off |
 | Top outline | <= 67,500 um2 | 67,419 um2 | top sign-off |
 | Lane starting utilization | 58% | 57.6% | `make check-utilization` |
-| Top starting utilization | 52% | 27.2% (miss) | `make check-utilization` |
+| Top starting utilization | 52% | 27.3% (miss; 27.2% in release 1.2) | `make check-utilization` |
 | Scan shift through every chain | intact | lane 4 chains, 5,073 flops; top 35 chains, 42,931 flops | `make check-scan-lane check-scan-top` |
 | Mutants caught, lane / top | 85% and 70% | 93% and 100% / 90% and 95% | lane and top sign-off |
 | Coverage, lines and branches | 90% | lane 100% and 97.1%; top 97.8% and 96.1% | lane and top sign-off |
