@@ -329,3 +329,73 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 2,723.6
+   * - :doc:`r18_drc_edges`
+     - top
+     - ``ccdfaf1``
+     - release 1.2's layout, ten more DRC draws; every SRAM west edge judged
+     - +37.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,723.6
+   * - :doc:`r19_eco`
+     - top
+     - working tree
+     - release 1.3 change on spares only (attempt 1)
+     - -318.4
+     - -7,394
+     - +12.7
+     - 0
+     - 0
+     - 2,723.6
+   * - :doc:`r19_eco`
+     - top
+     - working tree
+     - release 1.3 change on spares only (attempt 2, ``ECO_CELLS=spares``)
+     - -264.6
+     - -5,803
+     - +12.7
+     - 0
+     - 0
+     - 2,723.6
+   * - :doc:`r19_eco`
+     - top
+     - working tree
+     - release 1.3 change with new cells (attempt 3)
+     - +3.0
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,724.2
+   * - :doc:`r19_eco`
+     - top
+     - ``fd5c6bc``
+     - release 1.3 change with new cells and an AOI21 (attempt 4)
+     - +31.3
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,724.2
+   * - :doc:`r20_release`
+     - lane
+     - ``f03ed3a``
+     - release 1.3, signed off (SIGNOFF PASS), release 1.2's lane
+     - +49.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 3,519.0
+   * - :doc:`r20_release`
+     - top
+     - ``f03ed3a``
+     - release 1.3, signed off (SIGNOFF PASS)
+     - +37.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 2,724.2

@@ -35,3 +35,22 @@ pjc_top,setup_slack_ns,0.037933
 pjc_top,synth_cells,12879
 pjc_top,timed_endpoints,15835
 pjc_top,wire_length_um,250388
+pjc_top_eco,bench_cycles,1098
+pjc_top_eco,bench_idle_end_ns,985.6
+pjc_top_eco,bench_idle_start_ns,121.3
+pjc_top_eco,bench_samples_per_cycle,64
+pjc_top_eco,bench_sustained_end_ns,976.6
+pjc_top_eco,bench_sustained_start_ns,448.5
+pjc_top_eco,cell_area_um2,2724.17
+pjc_top_eco,core_area_um2,66125.1
+pjc_top_eco,die_area_um2,67419.4
+pjc_top_eco,excepted_endpoints,80
+pjc_top_eco,exceptions,16
+pjc_top_eco,hold_slack_ns,0.012018
+pjc_top_eco,max_delays_ns,13.2667
+pjc_top_eco,period_ns,0.8889
+pjc_top_eco,power_mw,219.806
+pjc_top_eco,setup_slack_ns,0.037933
+pjc_top_eco,synth_cells,12817
+pjc_top_eco,timed_endpoints,15835
+pjc_top_eco,wire_length_um,250832
