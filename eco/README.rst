@@ -27,6 +27,10 @@ eco-sources`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and
        (``tests/reset_x_check.sh`` with ``CONFIG=signoff/pjc_top_eco.toml``
        and ``BENCH=build/eco/src/tb``, which CI runs)
 
+The reference model and its cases need no patch: a relock is a new lock with
+the settings of the enable, and the expected words depend only on the frames
+from one before the lock on (:doc:`../tb/README`).
+
 The RTL patch writes the same logic at the same registers as the layout's
 change, so that the register-by-register equivalence holds from every start
 state. The patched RTL is synthesized alone as the equivalence reference
