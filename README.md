@@ -10,8 +10,9 @@ eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 
 ![The top of release 1.2: the eight lanes, the SRAMs in the channels beside them and the cells of the north strip and the channels, drawn without the power grid, the supply pins, the signal wires and the fill](runs/img/r17_top_final.png)
 
-Release 1.3 (run record [r20](runs/r20_release.rst)) was built from a clean
-checkout of commit `f03ed3a`. It makes the sequencer restart by itself
+Release 1.3 (run record [r20](runs/r20_release.rst)) was built in a clean
+clone: its layouts at commit `177376f` and its sign-off at `f03ed3a`, whose
+later commits change no input of a layout. It makes the sequencer restart by itself
 after an alignment error or a missed acquisition window, and reads
 0x504A4311 in `ID`. The lane's and the changed top's whole sign-off give
 SIGNOFF PASS, and so do their release runs (`signoff run --release`).
