@@ -142,10 +142,10 @@ The sign-off's DRC judged 138 of 690 windows. ``scripts/drc_windows.py``
 places them: the default draw held the tiles of ``eco_gate_no_restart``,
 ``eco_gate_restart``, ``eco_gate_locked_error``, ``eco_gate_no_bump`` and
 ``eco_gate_keep_settings``. Further draws on the same layout in the working
-tree (seeds 2 to 5, all passing) added the spare's tile (column 6, row 14).
-The tile of ``eco_gate_enable_run_n`` (column 23, row 11, in channel 3) was
-drawn by none of the five draws, so the DRC never judged it; the router
-reported no violation there, and the sign-off's ``routing`` check passed.
+tree (seeds 2 to 7, all passing) added the spare's tile (column 6, row 14,
+from seed 2) and the tile of ``eco_gate_enable_run_n`` (column 23, row 11,
+in channel 3), which seeds 2 to 5 did not draw and seeds 6 and 7 did. With
+the seven draws the DRC judged the tile of every new cell and of the spare.
 
 Hand-off
 --------
@@ -198,6 +198,5 @@ What is open
   so the design is not signed off on that item.
 * The metal-only change that was planned could not carry the acquisition
   path (r19); release 1.3 needs every mask layer.
-* The DRC never judged the tile of ``eco_gate_enable_run_n`` (above).
 * Mutants 96 and 110 of the top's draw survive; the bench's reasons are in
   :doc:`../tb/README`.

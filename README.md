@@ -162,9 +162,9 @@ Open:
   keeps 8 ps to the 80 ps of this release; the sign-off's DRC judges drawn
   windows of 138 of 690, and draws few in the SRAMs' rows: twelve draws of
   release 1.2's layout judged every SRAM's west edge, SRAM 5's only from the
-  eleventh ([r18](runs/r18_drc_edges.rst)), and five draws of release 1.3's
-  layout left the tile of the new NAND2 beside the enable inverter's loads
-  undrawn ([r20](runs/r20_release.rst)); the router rerouted 38 nets beside
+  eleventh ([r18](runs/r18_drc_edges.rst)), and on release 1.3's layout the
+  tile of the new NAND2 beside the enable inverter's loads was first drawn by
+  the seventh draw ([r20](runs/r20_release.rst)); the router rerouted 38 nets beside
   the change (one on a scan chain, three of lane 3's output bits), which the
   sign-off's timing passed. See [doc/design_review.rst](doc/design_review.rst).
 - The release 1.3 bench does not reach `RETRIES`' saturation (16.8 million
