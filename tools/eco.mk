@@ -1,4 +1,5 @@
 # Release 1.3 tool commands
+# Not part of the build since release 1.4; it runs as it stands at commit 1e4801a
 
 ECO_RTL = $(ECO_SRC)/rtl/pjc_pkg.sv $(filter-out $(ECO_SRC)/rtl/pjc_pkg.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))
 

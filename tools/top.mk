@@ -1,7 +1,8 @@
 # Top-level tool commands
 
 TOP_DIR := build/pjc_top
-TOP_RTL := rtl/pjc_pkg.sv $(filter-out rtl/pjc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+TOP_SRAM_MODEL := $(ECO_SRC)/tb/fakeregfile_128x64.sv
 TOP_SDC := constraints/pjc_top/func.sdc constraints/pjc_top/scan_shift.sdc
 TOP_LANE_VIEWS := $(LANE_DIR)/views
 TOP_FLOW := $(wildcard flow/top/*.tcl) flow/common/asap7.tcl flow/common/stage.tcl flow/common/scan.tcl tools/top_hooks.tcl
@@ -17,13 +18,13 @@ endef
 
 # Synthesis
 # The lane is hardened and the SRAM is a macro, so both stay black boxes; the SRAM's model only declares its pins.
-$(TOP_DIR)/synth/1_synth.v: tools/synth.tcl flow/common/asap7.tcl $(TOP_RTL) $(TOP_SDC) tb/fakeregfile_128x64.sv
+$(TOP_DIR)/synth/1_synth.v: tools/synth.tcl flow/common/asap7.tcl $(TOP_RTL) $(TOP_SDC) $(TOP_SRAM_MODEL)
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/synth
 	@echo "== top synthesis"
 	rm -f $@
 	$(GATESYN) --run-record $(TOP_DIR)/logs/synth.run.json tools/synth.tcl \
 	  pjc_top $(TOP_DIR)/synth constraints/pjc_top/func.sdc $(THREADS) \
-	  -blackbox pjc_lane -blackbox fakeregfile_128x64 $(TOP_RTL) tb/fakeregfile_128x64.sv \
+	  -blackbox pjc_lane -blackbox fakeregfile_128x64 $(TOP_RTL) $(TOP_SRAM_MODEL) \
 	  > $(TOP_DIR)/logs/synth.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/synth.log; exit 1; }
 	@grep -E 'FLOW-04|OUT-0' $(TOP_DIR)/logs/synth.log || true
 	@cat $(TOP_DIR)/synth/synth_results.txt
