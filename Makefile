@@ -43,33 +43,24 @@ ci: ci-lane
 clean-lane:
 	rm -rf $(LANE_DIR)
 
+# Patched sources, from which both levels are built
+include flow/sources.mk
+
 # Tool commands
 include tools/flow.mk tools/sim.mk
 
 # Top level, once its flow exists
 -include tools/top.mk flow/top.mk flow/checks.mk tools/checks.mk flow/ci.mk
 
-# Release 1.3's change on release 1.2's top
--include flow/eco.mk tools/eco.mk
-
 # Hand-off views for chip integration
 -include flow/handoff.mk tools/handoff.mk
 
 # Whole sign-off
-# Every level is built from its RTL to GDS and the lane's views are written. Release 1.2's top is built as the
-# start of release 1.3's change, which follows as its own stage. The lane and the changed top run the whole
-# sign-off command, and the flat timing and the project's own checks of the changed top follow. Every step runs
-# even when one before it fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes the run table's
-# rows. make signoff-1.2 signs off release 1.2's top instead.
-.PHONY: signoff signoff-1.2
+# Every level is built from the patched RTL to GDS and the lane's views are written. Both levels run the whole
+# sign-off command, and the flat timing and the project's own checks follow. Every step runs even when one before
+# it fails, and the target fails if any did. SIGNOFF_FLAGS=--record writes the run table's rows.
+.PHONY: signoff
 signoff:
-	@status=0; \
-	for target in lane-gds lane-views lane-signoff top-gds eco-gds eco-signoff eco-flat-timing; do \
-	  $(MAKE) --no-print-directory $$target || { echo "FAIL make $$target"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory eco-checks || { echo "FAIL make eco-checks"; status=1; }; \
-	exit $$status
-signoff-1.2:
 	@status=0; \
 	for target in lane-gds lane-views lane-signoff top-gds top-signoff top-flat-timing; do \
 	  $(MAKE) --no-print-directory $$target || { echo "FAIL make $$target"; status=1; }; \

@@ -1,31 +1,31 @@
 {
   "top": "pjc_top",
   "files": [
-    "rtl/pjc_pkg.sv",
-    "rtl/pjc_clock_mux.sv",
-    "rtl/pjc_clock_gate.sv",
-    "rtl/pjc_sync.sv",
-    "rtl/pjc_reset_sync.sv",
-    "rtl/pjc_lane_csa.sv",
-    "rtl/pjc_lane_ctrl.sv",
-    "rtl/pjc_lane_eb.sv",
-    "rtl/pjc_lane_mixer.sv",
-    "rtl/pjc_lane_corr.sv",
-    "rtl/pjc_lane_filter.sv",
-    "rtl/pjc_lane.sv",
-    "rtl/pjc_est_sum.sv",
-    "rtl/pjc_est_lowpass.sv",
-    "rtl/pjc_est_cordic_stage.sv",
-    "rtl/pjc_est_cordic.sv",
-    "rtl/pjc_est_track.sv",
-    "rtl/pjc_est_scale.sv",
-    "rtl/pjc_estimator.sv",
-    "rtl/pjc_regfile.sv",
-    "rtl/pjc_sequencer.sv",
-    "rtl/pjc_deskew.sv",
-    "rtl/pjc_dm_ctrl.sv",
-    "rtl/pjc_dm_ram.sv",
-    "rtl/pjc_top.sv"
+    "build/eco/src/rtl/pjc_pkg.sv",
+    "build/eco/src/rtl/pjc_clock_mux.sv",
+    "build/eco/src/rtl/pjc_clock_gate.sv",
+    "build/eco/src/rtl/pjc_sync.sv",
+    "build/eco/src/rtl/pjc_reset_sync.sv",
+    "build/eco/src/rtl/pjc_lane_csa.sv",
+    "build/eco/src/rtl/pjc_lane_ctrl.sv",
+    "build/eco/src/rtl/pjc_lane_eb.sv",
+    "build/eco/src/rtl/pjc_lane_mixer.sv",
+    "build/eco/src/rtl/pjc_lane_corr.sv",
+    "build/eco/src/rtl/pjc_lane_filter.sv",
+    "build/eco/src/rtl/pjc_lane.sv",
+    "build/eco/src/rtl/pjc_est_sum.sv",
+    "build/eco/src/rtl/pjc_est_lowpass.sv",
+    "build/eco/src/rtl/pjc_est_cordic_stage.sv",
+    "build/eco/src/rtl/pjc_est_cordic.sv",
+    "build/eco/src/rtl/pjc_est_track.sv",
+    "build/eco/src/rtl/pjc_est_scale.sv",
+    "build/eco/src/rtl/pjc_estimator.sv",
+    "build/eco/src/rtl/pjc_regfile.sv",
+    "build/eco/src/rtl/pjc_sequencer.sv",
+    "build/eco/src/rtl/pjc_deskew.sv",
+    "build/eco/src/rtl/pjc_dm_ctrl.sv",
+    "build/eco/src/rtl/pjc_dm_ram.sv",
+    "build/eco/src/rtl/pjc_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -100,11 +100,11 @@
   "bench": {
     "top": "pjc_tb",
     "files": [
-      "tb/fakeregfile_128x64.sv",
-      "tb/pjc_tb_axi_master.sv",
-      "tb/pjc_tb_lane_driver.sv",
-      "tb/pjc_tb_scoreboard.sv",
-      "tb/pjc_tb.sv"
+      "build/eco/src/tb/fakeregfile_128x64.sv",
+      "build/eco/src/tb/pjc_tb_axi_master.sv",
+      "build/eco/src/tb/pjc_tb_lane_driver.sv",
+      "build/eco/src/tb/pjc_tb_scoreboard.sv",
+      "build/eco/src/tb/pjc_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -128,7 +128,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/pjc_model.py",
+  "model": "build/eco/src/model/pjc_model.py",
   "macros": [
     "fakeregfile_128x64",
     "pjc_lane"

@@ -7,7 +7,7 @@ OPENROAD ?= openroad
 STA ?= sta
 TOP_DIR ?= build/pjc_top
 
-# The top layout that the checks read: the frozen top, or the changed one of release 1.3 (flow/eco.mk)
+# The top layout that the checks read
 CHECK_TOP ?= $(TOP_DIR)
 
 KIT_LEFS := $(shell tclsh <<< 'source flow/common/asap7.tcl; puts "$$kit_tech_lef $$kit_cell_lefs"')
@@ -211,9 +211,9 @@ $(POWER_DIR)/%/sim.v: $(POWER_DIR)/%/6_final.v
 
 # List the files of each simulation; the top's bench brings the SRAM model
 $(POWER_DIR)/pjc_lane/files.f: $(POWER_DIR)/pjc_lane/sim.v
-	@printf '%s\n' $(CELL_MODELS) $^ rtl/pjc_pkg.sv $(LANE_BENCH) > $@
+	@printf '%s\n' $(CELL_MODELS) $^ $(ECO_SRC)/rtl/pjc_pkg.sv $(LANE_BENCH) > $@
 $(POWER_DIR)/pjc_top/files.f: $(POWER_DIR)/pjc_top/sim.v $(POWER_DIR)/pjc_lane/sim.v
-	@printf '%s\n' $(CELL_MODELS) $^ rtl/pjc_pkg.sv $(TOP_BENCH) > $@
+	@printf '%s\n' $(CELL_MODELS) $^ $(ECO_SRC)/rtl/pjc_pkg.sv $(TOP_BENCH) > $@
 
 # Run the benches on the netlists; a run's activity counts only when the run passes
 define power_run
@@ -223,9 +223,9 @@ define power_run
 	@[ "$$(tail -n 1 $(@:.vcd=.sim.log))" = "BENCH PASS" ] \
 	  || { echo "FAIL $(2) run $(3): no BENCH PASS at the end of $(@:.vcd=.sim.log)"; rm -f $@; exit 1; }
 endef
-$(POWER_DIR)/pjc_lane/%.vcd: $(POWER_DIR)/pjc_lane/files.f $(LANE_BENCH) rtl/pjc_pkg.sv
+$(POWER_DIR)/pjc_lane/%.vcd: $(POWER_DIR)/pjc_lane/files.f $(LANE_BENCH) $(ECO_SRC)/rtl/pjc_pkg.sv
 	$(call power_run,$<,pjc_lane_tb,$*)
-$(POWER_DIR)/pjc_top/%.vcd: $(POWER_DIR)/pjc_top/files.f $(TOP_BENCH) rtl/pjc_pkg.sv
+$(POWER_DIR)/pjc_top/%.vcd: $(POWER_DIR)/pjc_top/files.f $(TOP_BENCH) $(ECO_SRC)/rtl/pjc_pkg.sv
 	$(call power_run,$<,pjc_tb,$*)
 $(POWER_DIR)/%.sim.log: $(POWER_DIR)/%.vcd ;
 

@@ -3,9 +3,9 @@
 CI_DIR := build/ci
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-model ci-function-lane ci-function-top ci-function-eco ci-gates ci-reset-x ci-floorplan ci-early-top
+.PHONY: ci ci-model ci-function-lane ci-function-top ci-gates ci-reset-x ci-floorplan ci-early-top
 
-ci: ci-model ci-function-lane ci-function-top ci-function-eco ci-gates ci-reset-x ci-lane ci-floorplan ci-early-top
+ci: ci-model ci-function-lane ci-function-top ci-gates ci-reset-x ci-lane ci-floorplan ci-early-top
 	@echo "== CI passed"
 
 # Check the reference model and regenerate its cases
@@ -14,28 +14,22 @@ ci-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 # Run the benches of each level on the RTL, then the mutants in a run of their own
-ci-function-lane:
+ci-function-lane: eco-sources
 	@echo "== lane function: lock, design, bench, coverage"
 	$(SIGNOFF) run -j 8 signoff/pjc_lane.toml --only lock,design,bench,coverage --out $(CI_DIR)/pjc_lane 2>&1 | tail -n 30
 	@echo "== lane mutants"
 	$(SIGNOFF) run -j 8 signoff/pjc_lane.toml --only mutants --out $(CI_DIR)/pjc_lane.mutants 2>&1 | tail -n 30
 
-ci-function-top:
+ci-function-top: eco-sources
 	@echo "== top function: lock, design, bench, coverage"
 	$(SIGNOFF) run -j 8 signoff/pjc_top.toml --only lock,design,bench,coverage --out $(CI_DIR)/pjc_top 2>&1 | tail -n 30
 	@echo "== top mutants"
 	$(SIGNOFF) run -j 12 signoff/pjc_top.toml --only mutants --out $(CI_DIR)/pjc_top.mutants 2>&1 | tail -n 30
 
-# Apply release 1.3's patches and run its bench on the patched RTL
-ci-function-eco: eco-sources
-	@echo "== release 1.3 function: design, bench, coverage"
-	$(SIGNOFF) run -j 8 signoff/pjc_top_eco.toml --only design,bench,coverage --out $(CI_DIR)/pjc_top_eco 2>&1 \
-	  | tail -n 30
-
 # Check that the root clock gates close while the block is disabled
 # The sign-off's bench may not look inside the design, so the gate checkers run only in the project's bench
 # scripts, on the idle runs of both levels
-ci-gates:
+ci-gates: eco-sources
 	@echo "== root clock gates while disabled"
 	BENCH_BUILD=$(CI_DIR)/bench_top bash tests/run_bench.sh idle
 	LANE_BENCH_BUILD=$(CI_DIR)/bench_lane bash tests/run_lane_bench.sh
@@ -43,9 +37,7 @@ ci-gates:
 # Check that no control output of the top is unknown after reset, in four states
 ci-reset-x: eco-sources
 	@echo "== four-state reset check"
-	bash tests/reset_x_check.sh
-	@echo "== four-state reset check of release 1.3"
-	CONFIG=signoff/pjc_top_eco.toml BENCH=$(ECO_SRC)/tb WORK=$(CI_DIR)/reset_x_eco bash tests/reset_x_check.sh
+	BENCH=$(ECO_SRC)/tb WORK=$(CI_DIR)/reset_x bash tests/reset_x_check.sh
 
 # Hold the lane, placed and stitched by ci-lane, to the floorplan and scan targets
 ci-floorplan: ci-lane

@@ -1,4 +1,6 @@
 # Release 1.3: the relock change on release 1.2's top
+# Not part of the build since release 1.4, which builds both levels from the patched RTL; it runs as it stands
+# at commit 1e4801a
 # The frozen sources stay as they are; the change is the patches in eco/, applied to a copy under build/. The
 # layout change adds six cells, so release 1.3 needs every mask layer.
 

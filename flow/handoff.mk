@@ -16,8 +16,7 @@ HANDOFF_MODES := func scan_shift
 
 # The final layouts are named by their absolute paths, which no layout rule matches, so the hand-off reads them
 # as they stand and never starts a layout stage. make signoff builds them.
-# The top is release 1.3's changed layout; HANDOFF_TOP=build/pjc_top gives release 1.2's
-HANDOFF_TOP ?= $(ECO_DIR)
+HANDOFF_TOP ?= $(TOP_DIR)
 FINAL_TOP = $(abspath $(HANDOFF_TOP))
 FINAL_LANE = $(abspath $(LANE_DIR))
 
