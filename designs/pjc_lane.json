@@ -1,18 +1,18 @@
 {
   "top": "pjc_lane",
   "files": [
-    "rtl/pjc_pkg.sv",
-    "rtl/pjc_clock_mux.sv",
-    "rtl/pjc_clock_gate.sv",
-    "rtl/pjc_sync.sv",
-    "rtl/pjc_reset_sync.sv",
-    "rtl/pjc_lane_csa.sv",
-    "rtl/pjc_lane_ctrl.sv",
-    "rtl/pjc_lane_eb.sv",
-    "rtl/pjc_lane_mixer.sv",
-    "rtl/pjc_lane_corr.sv",
-    "rtl/pjc_lane_filter.sv",
-    "rtl/pjc_lane.sv"
+    "build/eco/src/rtl/pjc_pkg.sv",
+    "build/eco/src/rtl/pjc_clock_mux.sv",
+    "build/eco/src/rtl/pjc_clock_gate.sv",
+    "build/eco/src/rtl/pjc_sync.sv",
+    "build/eco/src/rtl/pjc_reset_sync.sv",
+    "build/eco/src/rtl/pjc_lane_csa.sv",
+    "build/eco/src/rtl/pjc_lane_ctrl.sv",
+    "build/eco/src/rtl/pjc_lane_eb.sv",
+    "build/eco/src/rtl/pjc_lane_mixer.sv",
+    "build/eco/src/rtl/pjc_lane_corr.sv",
+    "build/eco/src/rtl/pjc_lane_filter.sv",
+    "build/eco/src/rtl/pjc_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -40,7 +40,7 @@
   "bench": {
     "top": "pjc_lane_tb",
     "files": [
-      "tb/pjc_lane_tb.sv"
+      "build/eco/src/tb/pjc_lane_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -56,11 +56,14 @@
       "+test=reset",
       "+test=enable",
       "+test=ps",
-      "+test=idle"
+      "+test=idle",
+      "+test=relink",
+      "+test=early",
+      "+test=early_idle"
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/pjc_model.py",
+  "model": "build/eco/src/model/pjc_model.py",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -1,66 +1,55 @@
-Release 1.3 patches
-===================
+Patches
+=======
 
-Release 1.3 makes the sequencer restart by itself after an alignment error or
-a missed acquisition window, and reads 0x504A4311 in ``ID``
-(:doc:`../doc/spec`, section "Restart after an alignment error"). Release
-1.2's sources stay as they are, so ``make`` still rebuilds release 1.2's
-layouts. The change lives in the patches of this folder, which ``make
-eco-sources`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and
-``tests/cases`` under ``build/eco/src``.
+The frozen sources in ``rtl/``, ``tb/``, ``model/`` and ``tests/cases`` stay
+as they are. Every later change to them is a patch in this folder, and ``make
+eco-sources`` applies all of them in name order to a copy under
+``build/eco/src``. Both levels are synthesized, laid out, simulated and signed
+off from that copy.
 
 .. list-table::
    :header-rows: 1
 
    * - Patch
+     - Release
      - Change
    * - ``rtl.patch``
+     - 1.3
      - ``restart = (locked && align_error) || acquire_miss`` in the
        sequencer, read as ``enable && !restart`` by every next-state input
        but ``enable_seen``; the settings latch and the ``RETRIES`` increment
        take ``enable && restart`` as a retry; the deskew controller gives
-       ``acquire_miss = window_last && !all_seen``; ``ID`` is 0x504A4311
+       ``acquire_miss = window_last && !all_seen``
+   * - ``rtl_relock.patch``
+     - 1.4
+     - the deskew controller takes a marker round only one marker period
+       (256 cycles) after the latest marker and fails the check after 300
+       cycles without one; each lane holds the clear sent to its write side
+       until the write pointer reads 0 twice, holds the start load until the
+       write side has written ``EB_BASE`` words after the clear, and until
+       its deskew step takes the start back and clears again when the write
+       pointer stops for four cycles; ``ID`` is 0x504A4302
    * - ``tb.patch``
-     - the bench's runs of release 1.3 (:doc:`../tb/README`)
-   * - ``tb_reset_x.patch``
-     - the four-state reset check's ``ID`` value, 0x504A4311
-       (``tests/reset_x_check.sh`` with ``CONFIG=signoff/pjc_top_eco.toml``
-       and ``BENCH=build/eco/src/tb``, which CI runs)
+     - 1.3
+     - the top bench's runs of release 1.3
+   * - ``tb_relock.patch``
+     - 1.4
+     - the top bench's cases of release 1.4 and its ``ID``
+   * - ``tb_relock_lane.patch``
+     - 1.4
+     - the lane bench's cases of the clear handshake and the held start load
+   * - ``tb_reset_x.patch``, ``tb_reset_x_relock.patch``
+     - 1.3, 1.4
+     - the four-state reset check's ``ID`` value
 
-The reference model and its cases need no patch: a relock is a new lock with
-the settings of the enable, and the expected words depend only on the frames
-from one before the lock on (:doc:`../tb/README`).
+The sections of :doc:`../tb/README` give what each bench case drives and
+checks. The reference model and its cases need no patch: a relock is a new
+lock with the settings of the enable, and the expected words depend only on
+the frames from one before the lock on.
 
-The RTL patch writes the same logic at the same registers as the layout's
-change, so that the register-by-register equivalence holds from every start
-state. The patched RTL is synthesized alone as the equivalence reference
-(``make eco-synth``), and ``scripts/eco_plan.py`` checks every register's next
-state of the changed netlist against it before the layout is touched.
-
-Targets
--------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
-     - Result
-   * - ``make eco-sources``
-     - the patched copy under ``build/eco/src``
-   * - ``make eco-synth``
-     - the synthesized patched RTL, ``build/pjc_top_eco/synth/pjc_top.v``
-   * - ``make eco-plan``
-     - the nets and cells of the change, ``build/pjc_top_eco/plan.tcl``
-   * - ``make eco-route``
-     - the change on release 1.2's final top, ``build/pjc_top_eco/6_final.*``
-   * - ``make eco-gds``
-     - its GDS
-   * - ``make eco-signoff``
-     - the whole sign-off of the changed top (``signoff/pjc_top_eco.toml``)
-   * - ``make eco-flat-timing``, ``make eco-checks``
-     - flat timing across the hierarchy and the project's checks on it
-   * - ``make eco-images``
-     - pictures of the change with its nets
-
-``ECO_CELLS=spares`` repeats the metal-only attempt, in which the spares
-carry the whole change (run record r19).
+Release 1.3 was a change on release 1.2's routed top, made by
+``flow/eco.mk``, ``tools/eco.mk``, ``flow/eco/``, ``scripts/eco_plan.py``,
+``designs/pjc_top_eco.json`` and ``signoff/pjc_top_eco.toml``. Release 1.4 is
+a new build of both levels, so those files are no longer part of the build or
+of CI. They run as they stand at commit ``1e4801a``, whose ``make signoff``
+rebuilds release 1.2 and release 1.3's change on it.

@@ -4,9 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Release 1.3 runs with CONFIG=signoff/pjc_top_eco.toml BENCH=build/eco/src/tb WORK=build/bench_eco/reset_x
+# Take the bench from the patched copy that make eco-sources writes
 config=${CONFIG:-signoff/pjc_top.toml}
-bench=${BENCH:-tb}
+bench=${BENCH:-build/eco/src/tb}
 work=${WORK:-build/bench_lane/reset_x}
 top=pjc_reset_x_tb
 seed=1

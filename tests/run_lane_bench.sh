@@ -14,6 +14,9 @@ runs=(
   "+test=enable"
   "+test=ps"
   "+test=idle"
+  "+test=relink"
+  "+test=early"
+  "+test=early_idle"
 )
 period_ns=0.8889
 budget_s=40
