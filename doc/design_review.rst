@@ -14,7 +14,9 @@ plan (DR-20 to DR-23) and then, independently of the floorplan's changes, on
 its first layouts (R6-1 to R6-8). Release 1.3's relock change was reviewed on
 its plan (DR-24 to DR-28), and its netlist change was read against the
 patched RTL and broken with concrete cases, independently of the change's
-script and before the sign-off runs that decide it (R7-1 to R7-7). Each
+script and before the sign-off runs that decide it (R7-1 to R7-7). Release
+1.4's relock repair was broken with concrete cases on its RTL, cycle by cycle
+in simulation, before its layouts were built (R8-1 to R8-4). Each
 finding below was worked through as a concrete case. The table gives the failing case, its severity, the fix now in
 :doc:`spec`, and the test or run that covers it. Bench runs are named by their
 plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
@@ -819,3 +821,47 @@ plusargs (top bench ``pjc_tb``, lane bench ``pjc_lane_tb``).
        which the sign-off's netlist reader and both simulators refuse.
      - New cells are named ``eco_gate_*``.
      - The sign-off's logic checks, run record r19.
+   * - R8-1
+     - high
+     - The held start load checked only that the write side had restarted
+       and written four words. A stop of every ``rx_clk`` (or of one) after
+       that and before the acquisition started the lanes on stopped writers,
+       and ``ACQUIRE`` has no time-out, so the lock came at the lead that the
+       stop left: with every clock stopped at edge 24 of the restart table
+       for 40 cycles, every lane's writer was 40 to 43 words ahead and every
+       lane's overflow bit stayed set; with lane 3 stopped for 5 cycles after
+       the start load, its lead was 2 words and a wander of two words made
+       its reader overtake its writer.
+     - Until its deskew step each lane watches its synchronized write
+       pointer. Four core cycles without a move count as a stop: the lane
+       drops its start, sends the clear to its write side again and takes
+       the start again once the write side is fresh.
+     - Bench runs ``deskew`` and ``regs`` (every clock stopped before the
+       start load, one lane stopped after it with a wander), lane bench runs.
+   * - R8-2
+     - medium
+     - The first form of the handshake echoed the write side's clear back to
+       ``core_clk`` through a new synchronizer and sent a new request
+       register to the write side. The lane's constraints bound only the
+       registers that they name, so both crossings were timed as single-period
+       paths, and across the hierarchy the echo's hold read -132.8 ps at FF.
+     - The clear sent to the write side keeps the register name that the
+       constraints bound (``clear_q``), and the handshake reads the flush
+       from the Gray write pointer, which they already bound. No crossing is
+       added.
+     - The lane's ``crossings`` and timing checks, ``make top-flat-timing``.
+   * - R8-3
+     - low
+     - After the deskew step, a lane whose ``rx_clk`` stops for a multiple of
+       32 cycles meets the same buffer slots again, so its next marker comes
+       on the period and agrees. Its stale words leave with ``eq_valid``
+       high, and only its underflow and overflow bits in ``ERRORS`` show it.
+     - None. It stands in the specification's known limitations.
+     - None.
+   * - R8-4
+     - low
+     - The bench still expected release 1.3's ``ID`` and release 1.3's second
+       retry in its case with every clock stopped, and the documents still
+       described release 1.3.
+     - The bench patch of release 1.4 and the documents follow the repair.
+     - Every bench run.

@@ -429,19 +429,22 @@ Shift budget
 ~~~~~~~~~~~~
 
 In scan shift both clock pins carry ``scan_clk``. The top must bring it to
-each lane's ``core_clk`` pin 40 ps after it brings it to that lane's
-``scan_clk`` pin, within 15 ps at every corner. The shift constraints
+each lane's ``core_clk`` pin 45 ps after it brings it to that lane's
+``scan_clk`` pin, within 25 ps at every corner. The lead is that of the
+top's clock mux and its buffer, which stand ahead of the ``core_clk`` pin and
+not of the ``scan_clk`` pin, and the tolerance covers the corners' scaling and
+the routes of the two trunks. The shift constraints
 give each pin a clock of its own, ``scan_clk`` on the ``core_clk`` pin with a
-source latency of 40 ps and ``scan_rx_clk`` on the ``scan_clk`` pin. The
-tolerance is an uncertainty between the two clocks, 23 ps for hold and 42 ps
+source latency of 45 ps and ``scan_rx_clk`` on the ``scan_clk`` pin. The
+tolerance is an uncertainty between the two clocks, 33 ps for hold and 52 ps
 for setup. Every port budget
 of shift counts from the mean arrival of the tree that the port meets, the
 ADC inputs and chains 2 and 3 from ``scan_rx_clk``, the rest from
 ``scan_clk``.
 
-The 40 ps is the difference between the mean arrivals of the two trees in
-the final lane, which the sign-off measures as 40 ps at SS, 38 ps at TT and
-37 ps at FF (run record r10).
+Inside the lane the receive tree trails the core tree by the difference
+between their mean arrivals in the final lane, which the sign-off measures as
+40 ps at SS, 38 ps at TT and 37 ps at FF (run record r10).
 
 .. list-table:: Clock arrival at the flops in shift, from each pin, midway between early and late (ps)
    :header-rows: 1

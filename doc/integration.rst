@@ -11,15 +11,14 @@ lanes. The block routes on M2 to M7 and carries its supply grid up to M9. You
 place it as one macro from the views that ``make handoff`` writes, and time it
 with its Liberty views and their constraints.
 
-The hand-off is release 1.3, which restarts the enable sequence by itself
-after an alignment error (:doc:`spec`, section "Restart after an alignment
-error") and reads 0x504A4311 in ``ID``. It is built on release 1.2's routed
-top and keeps its ports, pins, outline, floorplan, clock trees and the place
-of every cell, and the lane is release 1.2's, bit for bit. It adds six cells
-in sites that hold fill in release 1.2, so release 1.3 needs every mask
-layer. A mask set that takes only release 1.3's metals would leave two of the
-sequencer's new nets floating. The top's LEF is release 1.2's (run record
-r20).
+The hand-off is release 1.4, which reads 0x504A4302 in ``ID``. It restarts
+the enable sequence by itself after an alignment error (:doc:`spec`, section
+"Restart after an alignment error"), also when the ADC stops lane clocks
+across the relock or before the lanes are aligned again. Release 1.4 is a new
+full-mask build of both levels, lane and top, so you need every mask layer and
+every view of this hand-off. Its ports and their clocks are those of release
+1.3, and the lane's clock-domain crossings, with their constraints, are
+unchanged.
 
 The figures below come from the layouts and sign-off runs of release 1.3
 (run record r20) where they name no other run, and equal release 1.2's (run

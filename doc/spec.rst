@@ -72,21 +72,77 @@ core cycle from a 6-bit read pointer that advances by exactly one per cycle.
 The read pointer is loaded only by ``cfg_deskew_load``:
 
 * The first load after ``cfg_clear`` (the start load) sets the read pointer to
-  the synchronized write pointer minus ``EB_BASE`` (4). The lane then counts as
-  started, and its words are valid.
-* Every later load steps the running pointer back by the offset on
-  ``cfg_deskew``: the next pointer is ``rptr + 1 - cfg_deskew`` instead of
-  ``rptr + 1``. The write pointer is not sampled again.
+  the synchronized write pointer minus ``EB_BASE`` (4). It waits until the
+  write side is fresh after the clear (see below), and is then taken at this
+  usual occupancy. The lane then counts as started, and its words are
+  valid.
+* Once the lane has started, every further load steps the running pointer
+  back by the offset on ``cfg_deskew``: the next pointer is
+  ``rptr + 1 - cfg_deskew`` instead of ``rptr + 1``. The write pointer is not
+  sampled again. A load that comes while the start load waits is ignored.
 
 A lane thus emits each word exactly once and in order, whatever the phase of
 ``rx_clk`` against ``core_clk``, except for the words that a step-back repeats
-before lock. The synchronized pointers serve only the occupancy checks, one on
-each side. The read pointer goes to the ``rx_clk`` side in Gray code through
-its own ``pjc_sync``, so each lane has two Gray pointer buses. On the core side,
-``eb_status[1]`` (underflow) is high while ``wsync - rptr`` modulo 64 is below
-1. On the write side, the overflow flag is high while ``wptr - rsync`` modulo
-64 is above 28, and it reaches ``eb_status[0]`` through a ``pjc_sync``. Both,
-and ``mark_seen``, are low until the lane is started.
+before lock. Apart from the start load, the clear handshake and the stop
+watch (below), the synchronized pointers serve only the occupancy checks, one
+on each side. The read pointer goes to the ``rx_clk`` side in Gray code
+through its own ``pjc_sync``, so each lane has two Gray pointer buses. On the
+core side, ``eb_status[1]`` (underflow) is high while ``wsync - rptr`` modulo
+64 is below 1. On the write side, the overflow flag is high while
+``wptr - rsync`` modulo 64 is above 28, and it reaches ``eb_status[0]``
+through a ``pjc_sync``. Both, and ``mark_seen``, are low until the lane is
+started.
+
+Each clear is a handshake with the write side. One core cycle after the lane
+registers ``cfg_clear``, it raises the clear level that goes to the ``rx_clk``
+side through the enable and clear synchronizer. While the synchronized level is
+high, the write pointer is held at 0 and the overflow flag low. The level stays
+high, even if ``cfg_clear`` has fallen by then, until the synchronized write
+pointer has read 0 in two successive core cycles, which shows that the write
+side is flushing. After that it follows the registered ``cfg_clear`` and falls
+one cycle after it. The write side counts as fresh once ``cfg_clear`` is low
+and the synchronized write pointer has passed ``EB_BASE``, that is once the
+write side has restarted and written more than 4 words. The start load waits
+until the write side is fresh, and so never reads the first word after a
+restart, which a capture register behind a closed ``rx_clk`` gate can still
+hold from before. After ``core_rst_n`` the write side must restart in the same
+way before it counts as fresh.
+
+With ``rx_clk`` running, the write side is fresh on the 11th or 12th
+``core_clk`` edge after ``cfg_clear`` falls, as the synchronizers resolve. The
+lane starts on the second edge after the start load reaches it, or on the edge
+after the write side is fresh if that is later. The sequencer's start load
+reaches the lanes 17 edges after ``cfg_clear`` falls, so every lane starts on
+the second edge after it. A write side whose ``rx_clk`` is stopped through the
+whole clear cannot flush, so the clear level stays high until the clock
+returns, even after ``CLEAR``, and the write side is flushed then. A write
+side that stopped on a multiple of 64 words already reads 0, so its clear
+completes at once, and it goes on from 0 when its clock returns. If the start
+load has come by then, the lane starts by itself at the latest on the 17th
+rising ``core_clk`` edge after the first rising edge of its ``rx_clk``, and
+usually on the 16th. Its first ``mark_seen`` can be high two edges after the
+start.
+
+Until the lane takes its deskew step (the load that follows a successful
+acquisition window, see "Deskew"), it also watches a fresh write side for a
+stopped ``rx_clk``. A running ``rx_clk`` moves the synchronized write pointer
+by one or two words in every core cycle, and the pointer can rest for one
+cycle but never for two in a row. From the cycle in which the write side
+becomes fresh, or after an enable without a clear from the pointer's first
+move, four core cycles in which its low two bits do not change while
+``cfg_enable`` is high count as a stop. The lane then sends the clear to
+the write side again, held as above, and drops its start on the 9th
+``core_clk`` edge after the last ``rx_clk`` edge. From then on ``mark_seen``
+and ``eb_status`` stay low. When the write side is fresh again, the lane takes
+its start by itself at the start load's occupancy, as after a clock that was
+stopped through the clear. A lane that reads its buffer empty before its
+start drops raises ``eb_status[1]`` for that one cycle, which sets its
+underflow bit in ``ERRORS``, and the one or two words that it reads past the
+writer leave with their marker bits. A stop shorter than four core cycles can
+pass unseen. The lane then goes on with up to three fewer of the ``EB_BASE``
+words ahead of its reader, and it does not underflow. After the deskew step
+the lane no longer watches its write side, and the deskew controller's marker
+checks take over (see "Known limitations").
 
 The buffer depth holds the worst case. The writer leads the reader by the
 synchronizer's latency (at most 3 core cycles), ``EB_BASE`` (4), the largest
@@ -360,23 +416,47 @@ rounds:
    ``cfg_deskew_k = max(c) - c_k`` in the cycle after the window closes. If
    not, the enable sequence restarts from its clear state as a retry (see
    "Restart after an alignment error" below). Release 1.2 discards the round
-   and waits for the next window instead.
-2. Check. The next window must see all eight markers in one cycle. That marker
-   frame is the lock frame ``M``: the estimator starts with it, and deskew
-   counts as locked. Otherwise the controller counts a retry and restarts the
-   enable sequence from its clear state.
+   and waits for the next window instead. A lane that has not started
+   delivers no marker, so a window that opens before the lane's write side is
+   fresh, or while the lane has dropped its start after a stop of its
+   ``rx_clk``, misses that lane.
+2. Check. The next round must bring all eight markers in one cycle, exactly
+   256 core cycles (one marker period) after the latest marker of the window.
+   That marker frame is the lock frame ``M``: the estimator starts with it,
+   and deskew counts as locked. A marker at any other distance, a round in
+   which the lanes disagree, or 300 core cycles without a marker, counted from
+   the latest marker of the window, fails the check. The controller then
+   counts a retry and restarts the enable sequence from its clear state.
 
-After lock the controller keeps checking every marker round. A round in which
-the lanes disagree pulses ``align_error`` for one cycle, and so do 300 core
-cycles without a marker, counted from the last marker or the last time-out.
-Each pulse sets ``align_error`` in ``ERRORS``. In release 1.3 the first pulse
-after lock also restarts the enable sequence from its clear state. In release
-1.2 the canceller keeps running, and software decides whether to re-enable.
+After lock the controller keeps checking every marker round. It sees each
+marker in cycle 2 of the marker frame's schedule. A round in which the lanes
+disagree, or which does not come exactly 256 cycles after the marker before
+it, pulses ``align_error`` for one cycle, and so does a time-out. The
+time-out pulse comes in the 301st core cycle after the last marker reached the
+controller, and again every 300 cycles while no marker comes. Each pulse sets
+``align_error`` in ``ERRORS``. From release 1.3 on, the first pulse after lock
+also restarts the enable sequence from its clear state, and after a time-out
+the sequencer enters ``CLEAR`` 304 cycles after the frame of the last marker
+left the lane buffers. In release 1.2 the canceller keeps running, and
+software decides whether to re-enable. Releases 1.2 and 1.3 accept any round
+in which the lanes agree, whatever its distance from the last, and their check
+waits for a marker without a time-out.
+
+A lane whose ``rx_clk`` has stopped keeps reading its 32-word buffer, so a
+marker word that is still in the buffer comes back every 32 cycles, off the
+period. When every ``rx_clk`` stops, the replays of all lanes agree, and only
+the period tells them from a real round. If the clocks stop while the buffers
+still hold the word of the last marker, the first replay reaches the
+controller 32 cycles after the last good round and pulses ``align_error`` in
+the next cycle, so the sequencer enters ``CLEAR`` 36 cycles after the frame of
+the last marker left the lane buffers. If they stop later, the time-out
+restarts the sequence. A window still opens on replayed markers, and it then
+either misses a lane or fails the check round.
 
 The controller sees a slip only at the next marker round. The frames up to
 that round (at most 256) still leave with ``eq_valid`` high and the slipped
 lane out of step, and so do the stale words that a lane whose ``rx_clk`` has
-stopped reads until the time-out.
+stopped reads until the first replayed marker or the time-out.
 
 Enable sequence
 ---------------
@@ -402,16 +482,17 @@ The enable sequencer runs on the ungated core clock. Its states are:
      - the start load has been sent
    * - ``ACQUIRE``, ``CHECK``
      - deskew rounds
-     - lock, or a failed check (to ``CLEAR``), or in release 1.3 an
+     - lock, or a failed check (to ``CLEAR``), or from release 1.3 on an
        acquisition window without every lane's marker (to ``CLEAR``)
    * - ``SETTLE``
      - estimator running, ``est`` held at 0
      - frame ``M + SETTLE`` enters the estimator, 5 cycles after it leaves
-       the lane buffers and before its estimate is done, or in release 1.3
-       ``align_error`` (to ``CLEAR``)
+       the lane buffers and before its estimate is done, or from release 1.3
+       on ``align_error`` (to ``CLEAR``)
    * - ``RUN``
      - ``eq_valid`` high from frame ``M + SETTLE`` on
-     - ``CTRL.enable`` is 0, or in release 1.3 ``align_error`` (to ``CLEAR``)
+     - ``CTRL.enable`` is 0, or from release 1.3 on ``align_error`` (to
+       ``CLEAR``)
    * - any
      - on ``CTRL.enable`` at 0: ``cfg_enable`` low at once, then ``CLEAR``
        and ``OFF``
@@ -424,21 +505,23 @@ whenever ``eq_valid`` is low. Frames before ``M + SETTLE`` are never marked
 valid. On a new enable or a restart, the first valid word is frame
 ``M + SETTLE`` of the new lock. The loop gains ``KP`` and ``KI`` can change
 while running. ``LP_SHIFT``, ``DM_TRIM`` and ``SETTLE`` take effect at the
-next enable.
+next enable, except that an enable written during the ``CLEAR`` of a disable
+enters no ``CLEAR`` of its own and keeps the values that the disable latched.
+Settings written between such a disable and enable wait for a later enable.
 
 Restart after an alignment error
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 lets the sequencer relock by itself, and ``ID`` tells it from
-release 1.2 (:doc:`interface`, section "Register file"). It is built on
-release 1.2's routed top: the lane, the ports, the floorplan, the clock trees
-and every placed cell stay as they are, and six new cells in free sites and
-one spare cell carry the change.
+From release 1.3 on, the sequencer relocks by itself, and ``ID`` tells the
+releases apart (:doc:`interface`, section "Register file"). Release 1.4 adds
+the period check of the marker rounds (see "Deskew"), and the clear handshake
+and the stop watch of the lane buffers (see "Elastic buffer"). It is a new
+full-mask build of both levels, lane and top.
 
 A lane that slips after lock corrupts every frame until the lanes are aligned
 again, and after an ADC relink the markers return with a new spread that the
-running canceller never takes. A line card reacts in milliseconds, so
-release 1.3 restarts the sequence without waiting for software. While
+running canceller never takes. A line card reacts in milliseconds, so the
+sequencer restarts the sequence without waiting for software. While
 ``CTRL.enable`` is 1, two events restart it:
 
 * an ``align_error`` pulse while the sequencer is locked, that is in
@@ -456,12 +539,18 @@ for the next enable), and ``RETRIES`` counts it as a retry, saturating at
 1.2. A missed window sets no error bit.
 
 The restart on a missed window covers a relock that falls while an ADC relink
-has stopped ``rx_clk``. The write side of that lane's buffer then misses the
-clear, and once its clock runs again its latency is arbitrary against the
-other lanes, so no window would see every lane and ``ACQUIRE`` would never
-end. Each retry clears the buffers again, and the first one after every clock
-runs aligns the lanes. While no lane delivers a marker, no window opens and
-the sequencer waits in ``ACQUIRE`` without counting.
+has stopped ``rx_clk``. A lane whose write side is not yet fresh after the
+clear does not start and delivers no marker, so a window opened by the other
+lanes misses it, and the retry clears again. With every ``rx_clk`` stopped no
+lane starts, no window opens, and the sequencer waits in ``ACQUIRE`` without
+counting. When the clocks return, each lane starts by itself once its write
+side is fresh (see "Elastic buffer"), without a new start load. A clock that
+stops after the clear and before the deskew step holds the lane's start or
+takes it back, and the lane starts once its clock returns, with the
+exceptions given in "Known limitations". The lanes then lock without a
+further retry if every lane has started before the first window opens and
+their new spread fits the 19-cycle window. A window that opens while a lane
+is still starting misses that lane and costs one more retry.
 
 In the table below, cycle 0 is the core cycle in which ``align_error`` is high
 or the acquisition window's last cycle. Edge ``n`` is the ``n``-th rising
@@ -489,7 +578,10 @@ or the acquisition window's last cycle. Edge ``n`` is the ``n``-th rising
      - first edge at which a lane's marker can reach the deskew controller
 
 From edge 1 on, the sequence is the one that an enable runs from ``CLEAR``,
-without the latch.
+without the latch. A failed check enters ``CLEAR`` in the same way, with
+cycle 0 the cycle after the marker that fails it or the 301st cycle after the
+last marker, and leaves ``ERRORS.align_error`` as it is. With every clock
+running, every edge of the table is the same as in release 1.3.
 The next acquisition window opens on the first marker that reaches the deskew
 controller at edge 39 or later. When that window sees every lane, the next
 round is checked, and ``eq_valid`` rises again with frame ``M + SETTLE`` of
@@ -498,6 +590,42 @@ well, but ``locked`` is 0 by then, so the round restarts the sequence once and
 counts once. A lane whose markers stay outside the window makes every window a
 retry, and ``RETRIES`` then keeps growing while ``STATUS.state`` never reaches
 5 (``SETTLE``).
+
+When every ``rx_clk`` stops while the canceller is locked, a replayed marker
+or the time-out restarts the sequence (see "Deskew"), which runs through the
+table to edge 34 as well, but the start load waits in every lane. ``STATUS``
+then reads ``ACQUIRE`` with ``locked`` 0, ``DESKEW0`` and ``DESKEW1`` read 0,
+``RETRIES`` is one higher, and ``ERRORS`` shows ``align_error`` and the
+underflow bit of every lane, which the lanes set while they read past their
+stopped writers. Once a lane's ``rx_clk`` returns, its marker can reach the
+controller from the 20th ``core_clk`` edge after the clock's first rising
+edge at the latest, and usually from the 19th.
+
+Clocks that stop during the restart itself give the outcomes below, for a
+restart on a missed window and a stop of 40 core cycles. The edges are those
+of the table above. In all three cases the canceller locks on the same marker
+round as without the stop, and ``RETRIES`` counts only the restart itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stop
+     - Lanes
+     - ``ERRORS`` at the lock
+   * - every ``rx_clk`` after edge 24, when the write sides have restarted
+       but are not yet fresh
+     - The start load waits. The write sides go on from where they stopped,
+       and the lanes start at edge 69, the 5th edge after the clocks return.
+     - 0
+   * - every ``rx_clk`` after edge 28, when the write sides are fresh
+     - The stop watches clear the write sides again at edge 35, and the start
+       load waits. The lanes start at edge 84, the 16th edge after the clocks
+       return.
+     - 0
+   * - ``rx_clk3`` after edge 39, 5 cycles after the start load
+     - Lane 3 drops its start at edge 47 and starts again at edge 95, the 16th
+       edge after its clock returns.
+     - 0x00000800, the underflow bit of lane 3
 
 A restart can meet a disable, a reset or the step from ``SETTLE`` to ``RUN``
 in cycle 0. The outcomes are given in :doc:`interface`, section "Shared
@@ -531,8 +659,9 @@ Clocks
 in the lane, so a lane's ``core_clk`` pin receives the top's muxed clock. Each
 gated tree has a root clock gate (``pjc_clock_gate``), whose test enable is
 ``scan_mode``: the lane's core tree, the lane's ``rx_clk`` tree, the estimator
-and the SRAM clocks. The register file, the enable sequencer and the lanes'
-port control registers run on ungated clocks.
+and the SRAM clocks. The register file and the enable sequencer run on
+ungated clocks, and so do each lane's port control registers, its clear
+handshake, its stop watch and the synchronizer of its write pointer.
 
 ``core_clk`` reaches every flop at most 600 ps after the block pin, root
 clock gates included, so that the chip can balance the equalizer's tree to it.
@@ -558,8 +687,8 @@ Crossings
        behind it
    * - ``core_clk``
      - ``rx_clk``
-     - Gray read pointer, ``cfg_enable``, ``cfg_clear`` and the started flag
-       through ``pjc_sync``
+     - Gray read pointer, ``cfg_enable``, the clear level and the started
+       flag through ``pjc_sync``
    * - ``rx_clk``
      - ``core_clk``
      - overflow flag through ``pjc_sync``
@@ -569,6 +698,10 @@ Crossings
    * - ``core_rst_n``, ``axi_rst_n``
      - every domain they reset
      - ``pjc_reset_sync``
+
+The clear handshake and the stop watch add no crossing. They send the clear
+level through the synchronizer that also carries ``cfg_enable``, and they read
+the write pointer from its Gray synchronizer.
 
 Resets
 ------
@@ -588,22 +721,20 @@ edge of its clock after the reset pin rises, and takes its first transfer on
 the fifth. From then on a lane behaves exactly as a cleared lane with
 ``cfg_enable`` low. A lane takes ``cfg_deskew_load`` only once it has seen
 ``cfg_enable`` on an earlier edge, and ignores it while ``cfg_clear`` is high
-and in the cycle after it falls. The load must come at least 16 cycles
-(``START_CYCLES``) after ``cfg_enable`` rises, as the sequencer's START state
-gives it, because the write side of the elastic buffer restarts only then. A
-load in the first few cycles of ``cfg_enable`` reads words of the last run.
+and in the cycle after it falls. A start load that comes before the write side
+of the elastic buffer is fresh waits for it (see "Elastic buffer").
 
 A clear also resets the write side of each elastic buffer as ``core_rst_n``
 does. The write pointer returns to 0 and the overflow flag falls on the
-``rx_clk`` edges that see the synchronized ``cfg_clear``, so a cleared lane
+``rx_clk`` edges that see the synchronized clear level, so a cleared lane
 holds the same state in both clock domains as a lane after ``core_rst_n``,
-whatever its last run left. No port depends on this while the sequencer drives
-the lanes. Without it the write pointer would run on through the clear, which
-the start load does not see because it takes the pointer only relative to
-itself, and the overflow flag would fall one or two ``rx_clk`` cycles later,
-still inside CLEAR. Only a start load in the first four cycles of
-``cfg_enable`` would differ, reading the newest words instead of words of the
-last run.
+whatever its last run left. The start load depends on this. It waits for the
+write side to restart, so the lane starts on words written since the clear,
+and a lane whose ``rx_clk`` was stopped through the clear starts only once
+the clock has returned and flushed the write side. After ``core_rst_n`` the
+write side needs no handshake, because the reset itself restarts it, which
+needs every ``rx_clk`` to run during the minimum assertion below, and it
+counts as fresh once it has written more than 4 words.
 
 Datapath flops have no reset and are flushed by valid bits. The loop
 accumulators clear on reset and on every enable.
@@ -700,9 +831,13 @@ the derivative at 13 taps.
 
 * The tracking loop removes jitter below its bandwidth together with the
   tone's frequency offset. With the reset gains (``KP`` 4, ``KI`` 10) the
-  bandwidth is about 10 MHz, so jitter at 2 MHz is left uncorrected and about
-  45% of the jitter at 20 MHz is removed. On the workload case the RMS error
-  against the unjittered signal falls from 4.51 to 3.71 codes.
+  bandwidth is about 10 MHz, so jitter at 2 MHz is left uncorrected. Of the
+  RMS jitter at 20 MHz, about 45% is removed with ``LP_SHIFT`` 2 (the
+  workload case's setting) and about 25% with the reset value 3. Both figures
+  compare, in the reference model, the RMS of the per-frame jitter with the
+  RMS of that jitter less its delay-matched estimate, for 20 MHz jitter of
+  0.06 and 0.1 sample periods without a tone offset. On the workload case the
+  RMS error against the unjittered signal falls from 4.51 to 3.71 codes.
 * ``g(e, KI)`` rounds toward minus infinity, so the frequency term does not
   move while ``0 <= e < 2**KI``. A tone offset then leaves a constant residual
   of a few hundred phase units, an offset of 4 to 14 LSB in ``est`` at the
@@ -717,3 +852,17 @@ the derivative at 13 taps.
   ``f`` holds for jitter well inside both the lowpass and the loop bandwidth.
   The model's check of the delay matching therefore turns the loop off and
   uses jitter below 1 MHz.
+
+The stop watch of the elastic buffer (see "Elastic buffer") does not cover
+two cases:
+
+* After the deskew step a lane no longer watches its write side. A stop whose
+  length is a multiple of 32 cycles then passes the marker checks, because the
+  reader meets the same buffer slots again when the clock returns. The stale
+  words that the lane reads during the stop leave with ``eq_valid`` high, and
+  only the lane's bits in ``ERRORS`` show the stop.
+* A write side that stops after it has restarted from a clear but before it
+  is fresh is not watched. When its clock returns it goes on from where it
+  stopped, so the lane takes its start on a pointer whose first words, up to
+  three, were written before the stop. The occupancy at the start is still
+  ``EB_BASE``.
