@@ -821,6 +821,12 @@ the estimate leaves the centre through one register for each half of the row.
 That adds two cycles to ``L_EST`` (29) and 430 flops, and leaves every value
 as it was.
 
+The later changes leave ``rtl/`` as it is and stand as patches that are
+applied to a copy of it: the sequencer's restart of release 1.3, and the
+marker rounds, the clear handshake and the stop watch of release 1.4, each
+with its reason in "Restart after an alignment error". Neither adds a cycle
+to ``L_EST`` or ``L_DATA``.
+
 Known limitations
 -----------------
 
