@@ -399,3 +399,23 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 2,724.2
+   * - :doc:`r21_release`
+     - lane
+     - ``d879706``
+     - release 1.4, signed off (SIGNOFF PASS)
+     - +47.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,516.2
+   * - :doc:`r21_release`
+     - top
+     - ``d879706``
+     - release 1.4, signed off (SIGNOFF PASS)
+     - +39.3
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 2,911.4
