@@ -37,7 +37,7 @@ ci-gates: eco-sources
 # Check that no control output of the top is unknown after reset, in four states
 ci-reset-x: eco-sources
 	@echo "== four-state reset check"
-	BENCH=$(ECO_SRC)/tb WORK=$(CI_DIR)/reset_x bash tests/reset_x_check.sh
+	WORK=$(CI_DIR)/reset_x bash tests/reset_x_check.sh
 
 # Hold the lane, placed and stitched by ci-lane, to the floorplan and scan targets
 ci-floorplan: ci-lane

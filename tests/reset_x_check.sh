@@ -4,9 +4,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# Take the bench from the patched copy that make eco-sources writes
+# Take the RTL from the top's design file and the bench from the folder of its bench files
 config=${CONFIG:-signoff/pjc_top.toml}
-bench=${BENCH:-build/eco/src/tb}
+bench=${BENCH:-}
 work=${WORK:-build/bench_lane/reset_x}
 top=pjc_reset_x_tb
 seed=1
@@ -20,6 +20,12 @@ result() {
   echo "0 passed, 1 failed"
   exit 1
 }
+
+# Make the patched copy of the sources that the design file names
+if ! make --no-print-directory eco-sources >"$work/sources.log" 2>&1; then
+  echo "FAIL reset_x: make eco-sources failed, see $work/sources.log"
+  result fail
+fi
 
 # Take the four-state simulator's command from the tools include
 definition=$(grep -hE '^[[:space:]]*FOURSTATE_SIM[[:space:]]*[:?]?=' tools/*.mk 2>/dev/null | tail -1)
@@ -44,6 +50,25 @@ with open(design) as handle:
 PYTHON
   echo "FAIL reset_x: no RTL file list through $config"
   result fail
+fi
+if [ -z "$bench" ]; then
+  bench=$(python3 - "$config" <<'PYTHON'
+import json
+import sys
+import tomllib
+
+with open(sys.argv[1], "rb") as handle:
+    design = tomllib.load(handle)["design"]
+with open(design) as handle:
+    folders = {name.rpartition("/")[0] or "." for name in json.load(handle)["bench"]["files"]}
+if len(folders) == 1:
+    print(folders.pop())
+PYTHON
+)
+  if [ -z "$bench" ]; then
+    echo "FAIL reset_x: the bench files through $config are not in one folder"
+    result fail
+  fi
 fi
 echo "sources: $(wc -l <"$filelist") RTL files of pjc_top"
 printf '%s\n' "$bench/fakeregfile_128x64.sv" "$cell_model" "$bench/pjc_reset_x_tb.sv" >>"$filelist"

@@ -8,6 +8,12 @@ threads=4
 period_ns=0.8889
 run_timeout=300
 
+# Make the patched copy of the sources that the design description names
+if ! make --no-print-directory eco-sources >/dev/null; then
+  echo "make eco-sources failed"
+  exit 2
+fi
+
 # Take sources, bench and runs from the design description, as sign-off does
 mapfile -t listing < <(python3 - <<'EOF'
 import json
@@ -16,21 +22,28 @@ bench = design["bench"]
 print(bench["top"])
 print(bench.get("timescale", "1ns/1ps"))
 print(" ".join(design["files"] + bench["files"]))
+print(" ".join(sorted({name.rpartition("/")[0] or "." for name in bench["files"]})))
 for entry in bench["plusargs"]:
     print(entry)
 EOF
 )
-if [ ${#listing[@]} -lt 4 ]; then
+if [ ${#listing[@]} -lt 5 ]; then
   echo "cannot read the bench from design.json"
   exit 2
 fi
 bench_top=${listing[0]}
 timescale=${listing[1]}
 read -r -a sources <<< "${listing[2]}"
-runs=("${listing[@]:3}")
+read -r -a bench_dirs <<< "${listing[3]}"
+runs=("${listing[@]:4}")
+if [ ${#bench_dirs[@]} -ne 1 ]; then
+  echo "the bench files of design.json are not in one folder: ${bench_dirs[*]}"
+  exit 2
+fi
 
-# Add the root clock gate checker, which reaches inside the design and so stays out of design.json
-checker=(tb/pjc_tb_gate_watch.sv tb/pjc_tb_gates.sv)
+# Add the root clock gate checker, which reaches inside the design and so stays out of design.json;
+# it is taken from the folder of the bench files that design.json lists
+checker=("${bench_dirs[0]}/pjc_tb_gate_watch.sv" "${bench_dirs[0]}/pjc_tb_gates.sv")
 for file in "${checker[@]}"; do
   if [ ! -f "$file" ]; then
     echo "missing $file"

@@ -46,6 +46,13 @@ if ! command -v verilator >/dev/null; then
   finish
 fi
 
+# Make the patched copy of the sources that the design files name
+if ! make --no-print-directory eco-sources >/dev/null; then
+  echo "FAIL build: make eco-sources failed"
+  failed=$((failed + 1))
+  finish
+fi
+
 # Take the sources and sign-off's run list from the lane's design file
 design_lines=$(python3 - signoff/pjc_lane.toml <<'PYTHON'
 import json
@@ -58,14 +65,18 @@ for name in design["files"] + design["bench"]["files"]:
     print("file", name)
 for plusargs in design["bench"]["plusargs"]:
     print("run", plusargs)
+for folder in sorted({name.rpartition("/")[0] or "." for name in design["bench"]["files"]}):
+    print("benchdir", folder)
 PYTHON
 )
 sources=()
 declared=()
+bench_dirs=()
 while read -r kind value; do
   case "$kind" in
     file) sources+=("$value") ;;
     run) declared+=("$value") ;;
+    benchdir) bench_dirs+=("$value") ;;
   esac
 done <<<"$design_lines"
 if [ "${#sources[@]}" -eq 0 ]; then
@@ -73,10 +84,16 @@ if [ "${#sources[@]}" -eq 0 ]; then
   failed=$((failed + 1))
   finish
 fi
+if [ "${#bench_dirs[@]}" -ne 1 ]; then
+  echo "FAIL build: the bench files of the lane's design file are not in one folder: ${bench_dirs[*]}"
+  failed=$((failed + 1))
+  finish
+fi
 sources+=("$cell_model")
 
-# Add the root clock gate checker, which reaches inside the lane and so stays out of its design file
-sources+=(tb/pjc_tb_gate_watch.sv tb/pjc_lane_tb_gates.sv)
+# Add the root clock gate checker, which reaches inside the lane and so stays out of its design file;
+# it is taken from the folder of the bench files that the design file lists
+sources+=("${bench_dirs[0]}/pjc_tb_gate_watch.sv" "${bench_dirs[0]}/pjc_lane_tb_gates.sv")
 for file in "${sources[@]}"; do
   if [ ! -f "$file" ]; then
     echo "FAIL build: missing $file"

@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 build=build/bench_lane/taps
 period_ns=0.8889
 threads=4
+mkdir -p "$build"
 passed=0
 failed=0
 
@@ -25,6 +26,14 @@ if [ ! -f "$cell_model" ] || ! command -v verilator >/dev/null; then
   finish
 fi
 
+# Make the patched copy of the sources that the design files name
+if ! make --no-print-directory eco-sources >"$build/sources.log" 2>&1; then
+  tail -5 "$build/sources.log"
+  echo "FAIL setup: make eco-sources failed, see $build/sources.log"
+  failed=$((failed + 1))
+  finish
+fi
+
 # Take the sources from the lane's design file, as sign-off does
 mapfile -t sources < <(python3 - signoff/pjc_lane.toml <<'PYTHON'
 import json
@@ -36,21 +45,40 @@ with open(sys.argv[1], "rb") as handle:
 print("\n".join(design["files"] + design["bench"]["files"]))
 PYTHON
 )
-if [ "${#sources[@]}" -eq 0 ] || ! printf '%s\n' "${sources[@]}" | grep -qx rtl/pjc_pkg.sv; then
-  echo "FAIL setup: no file list with rtl/pjc_pkg.sv through signoff/pjc_lane.toml"
+if [ "${#sources[@]}" -eq 0 ]; then
+  echo "FAIL setup: no file list through signoff/pjc_lane.toml"
   failed=$((failed + 1))
   finish
 fi
+# The package is the one listed file named pjc_pkg.sv, wherever the list keeps it
+packages=()
+for file in "${sources[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "FAIL setup: $file, listed through signoff/pjc_lane.toml, is missing"
+    failed=$((failed + 1))
+    finish
+  fi
+  if [ "$(basename "$file")" = pjc_pkg.sv ]; then
+    packages+=("$file")
+  fi
+done
+if [ "${#packages[@]}" -ne 1 ]; then
+  echo "FAIL setup: ${#packages[@]} files named pjc_pkg.sv in the file list through signoff/pjc_lane.toml, not one"
+  failed=$((failed + 1))
+  finish
+fi
+package=${packages[0]}
+echo "package: $package"
 
 for taps in 5 9 13; do
   work="$build/t$taps"
   mkdir -p "$work"
 
-  # Change TAPS in a copy of the package, never in rtl/
+  # Change TAPS in a copy of the listed package, never in the package itself
   sed -E "s/^([[:space:]]*localparam[[:space:]]+int[[:space:]]+TAPS[[:space:]]*=[[:space:]]*)[0-9]+;/\1$taps;/" \
-    rtl/pjc_pkg.sv >"$work/pjc_pkg.sv"
+    "$package" >"$work/pjc_pkg.sv"
   if [ "$(grep -cE "^[[:space:]]*localparam[[:space:]]+int[[:space:]]+TAPS[[:space:]]*=[[:space:]]*$taps;" "$work/pjc_pkg.sv")" -ne 1 ]; then
-    echo "FAIL taps=$taps: no single TAPS line in rtl/pjc_pkg.sv to change"
+    echo "FAIL taps=$taps: no single TAPS line in $package to change"
     failed=$((failed + 1))
     continue
   fi
@@ -61,7 +89,15 @@ for taps in 5 9 13; do
   fi
 
   # Build against the copy
-  build_sources=("${sources[@]/#rtl\/pjc_pkg.sv/$work/pjc_pkg.sv}" "$cell_model")
+  build_sources=()
+  for file in "${sources[@]}"; do
+    if [ "$file" = "$package" ]; then
+      build_sources+=("$work/pjc_pkg.sv")
+    else
+      build_sources+=("$file")
+    fi
+  done
+  build_sources+=("$cell_model")
   echo "building pjc_lane_tb with TAPS = $taps in $work"
   if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pjc_lane_tb \
        -j "$threads" --Mdir "$work/obj" -o pjc_lane_tb "${build_sources[@]}" >"$work/build.log" 2>&1; then
