@@ -41,6 +41,12 @@ off from that copy.
    * - ``tb_reset_x.patch``, ``tb_reset_x_relock.patch``
      - 1.3, 1.4
      - the four-state reset check's ``ID`` value
+   * - ``tb_split.patch``
+     - 1.4
+     - the top bench starts each run as a process of its own once the case
+       is loaded, instead of calling every run from one process; the
+       simulator's compiler then gets one function for each run instead of
+       one function for all, and every run prints the same log as before
 
 The sections of :doc:`../tb/README` give what each bench case drives and
 checks. The reference model and its cases need no patch: a relock is a new
