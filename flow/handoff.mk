@@ -1,12 +1,13 @@
 # Hand-off views for chip integration
 
-.PHONY: help-handoff handoff handoff-check lane-pin-table
+.PHONY: help-handoff handoff handoff-check handoff-arrival lane-pin-table
 
 help: help-handoff
 
 help-handoff:
 	@echo "make handoff         GDS, LEF, Liberty, netlists, parasitics and SDC of both levels, after make signoff"
 	@echo "make handoff-check   read the hand-off views as an integrator would and time the top's ports"
+	@echo "make handoff-arrival print the clock arrivals that the integration notes give, from the hand-off views"
 	@echo "make lane-pin-table  regenerate doc/lane_pins.rst from the lane's LEF"
 
 HANDOFF_DIR ?= build/handoff
@@ -110,6 +111,22 @@ handoff-check:
 	    scripts/handoff_check.tcl > $(HANDOFF_CHECK_DIR)/view.$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|  > |handoff: [a-z_]+ +(side|max|min))' $(HANDOFF_CHECK_DIR)/view.$$corner.log \
 	    || { echo "FAIL handoff: the view check at the $$corner corner did not finish"; status=1; }; \
+	done; \
+	exit $$status
+
+# Clock arrivals for the integration notes, from the hand-off netlist, parasitics and views, one corner a session
+# It reads what it finds in HANDOFF_DIR and builds nothing.
+handoff-arrival:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_CHECK_DIR)/arrival.$$corner.log; \
+	  NETLIST=$(HANDOFF_DIR)/pjc_top.v SPEF=$(HANDOFF_DIR)/pjc_top.spef DESIGN=pjc_top \
+	    SDC=constraints/pjc_top/func.sdc MACRO_LIBS="$(SRAM_LIB) $(HANDOFF_DIR)/pjc_lane_$$corner.lib" \
+	    CORNER=$$corner $(STA) -no_splash -exit scripts/clock_arrival.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(arrival|Error)' $$log; \
+	  tail -n 1 $$log | grep -q "^clock_arrival $$corner: done$$" \
+	    || { echo "FAIL arrival: the run at the $$corner corner did not finish, log in $$log"; status=1; }; \
 	done; \
 	exit $$status
 
