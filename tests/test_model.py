@@ -189,6 +189,29 @@ def test_correction_reduces_error():
     assert after < 0.9 * before
 
 
+# Jitter removed at 20 MHz
+
+@pytest.mark.parametrize("lp_shift, expected", [(2, 45.0), (3, 25.0)])
+@pytest.mark.parametrize("amplitude", [0.06, 0.1])
+def test_jitter_removed_at_20_mhz(lp_shift, expected, amplitude):
+    settings = dict(gen_cases.WORKLOAD, lp=lp_shift, offset=0.0, jitter=((amplitude, 20e6),))
+    lock = 256
+    span = 2000
+    stimulus = gen_cases.make_stimulus(settings, frames=lock + span + 200)
+    kp, ki = model.decode_loop(settings["loop"])
+    est = model.estimator_sequence(stimulus.frames, lock, settings["settle"], lp_shift, kp, ki)
+    jitter = gen_cases.frame_jitter(stimulus)
+
+    # Skip the loop's pull-in after the settle time
+    first = lock + settings["settle"] + 200
+    count = span - settings["settle"] - 200
+    reference = jitter[first:first + count]
+    matched = np.array(model.matched_estimates(est, lp_shift, 0, first, count)) / 2048
+    removed = 100 * (1 - math.sqrt(np.mean((reference - matched) ** 2)) / math.sqrt(np.mean(reference ** 2)))
+    print(f"\n  LP_SHIFT {lp_shift}, 20 MHz jitter of {amplitude} samples: {removed:.1f}% of the RMS removed")
+    assert abs(removed - expected) <= 3.0
+
+
 # Delay matching
 
 @pytest.mark.parametrize("lp_shift", range(6))
