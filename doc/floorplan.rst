@@ -210,7 +210,7 @@ edge down to the mux, so its faster flavor brings the receive tree about
 15 ps forward in shift at SS. Its wire is marked as a clock net, because
 functional mode holds ``scan_clk`` low and the estimates before routing
 would otherwise price it as a signal wire at about twice its routed delay.
-``scan_en`` reaches its 5,073 scan flops through the buffer tree that repair
+``scan_en`` reaches its 5,086 scan flops through the buffer tree that repair
 builds after placement.
 
 The final layout gives these latencies from the lane pin, midway between the

@@ -132,10 +132,10 @@ becomes fresh, or after an enable without a clear from the pointer's first
 move, four core cycles in which its low two bits do not change while
 ``cfg_enable`` is high count as a stop. The lane then sends the clear to
 the write side again, held as above, and drops its start on the 9th
-``core_clk`` edge after the last ``rx_clk`` edge. From then on ``mark_seen``
-and ``eb_status`` stay low. When the write side is fresh again, the lane takes
-its start by itself at the start load's occupancy, as after a clock that was
-stopped through the clear. A lane that reads its buffer empty before its
+``core_clk`` edge after the last ``rx_clk`` edge. From the second edge after
+it, ``mark_seen`` and ``eb_status`` stay low. When the write side is fresh
+again, the lane takes its start by itself at the start load's occupancy, as
+after a clock that was stopped through the clear. A lane that reads its buffer empty before its
 start drops raises ``eb_status[1]`` for that one cycle, which sets its
 underflow bit in ``ERRORS``, and the one or two words that it reads past the
 writer leave with their marker bits. A stop shorter than four core cycles can
@@ -604,7 +604,10 @@ edge at the latest, and usually from the 19th.
 Clocks that stop during the restart itself give the outcomes below, for a
 restart on a missed window and a stop of 40 core cycles. The edges are those
 of the table above. In all three cases the canceller locks on the same marker
-round as without the stop, and ``RETRIES`` counts only the restart itself.
+round as without the stop, and ``RETRIES`` counts only the restart itself,
+except that in the third case a marker among the words that the lane reads
+past its writer can open a window that misses the other lanes, which costs one
+more retry and a marker period.
 
 .. list-table::
    :header-rows: 1
@@ -842,8 +845,10 @@ the derivative at 13 taps.
   workload case's setting) and about 25% with the reset value 3. Both figures
   compare, in the reference model, the RMS of the per-frame jitter with the
   RMS of that jitter less its delay-matched estimate, for 20 MHz jitter of
-  0.06 and 0.1 sample periods without a tone offset. On the workload case the
-  RMS error against the unjittered signal falls from 4.51 to 3.71 codes.
+  0.06 and 0.1 sample periods without a tone offset. The model check
+  ``test_jitter_removed_at_20_mhz`` reads 44% and 24 to 25%. On the workload
+  case the RMS error against the unjittered signal falls from 4.51 to 3.71
+  codes.
 * ``g(e, KI)`` rounds toward minus infinity, so the frequency term does not
   move while ``0 <= e < 2**KI``. A tone offset then leaves a constant residual
   of a few hundred phase units, an offset of 4 to 14 LSB in ``est`` at the
