@@ -47,6 +47,11 @@ off from that copy.
        is loaded, instead of calling every run from one process; the
        simulator's compiler then gets one function for each run instead of
        one function for all, and every run prints the same log as before
+   * - ``tb_two_clears.patch``
+     - 1.4
+     - two cases at the end of the top bench's ``deskew`` run that meet the
+       clear handshake in ``RELEASE``: lane 7 stopped across a retry, and
+       lane 4 given one ``rx_clk`` edge in a ``CLEAR``
 
 The sections of :doc:`../tb/README` give what each bench case drives and
 checks. The reference model and its cases need no patch: a relock is a new
