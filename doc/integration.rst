@@ -20,9 +20,9 @@ every view of this hand-off. Its ports and their clocks are those of release
 1.3, and the lane's clock-domain crossings, with their constraints, are
 unchanged.
 
-The figures below come from the layouts and sign-off runs of release 1.3
-(run record r20) where they name no other run, and equal release 1.2's (run
-record r17) unless they say otherwise. Every figure that rests on the SRAM's
+The figures below come from release 1.4's layouts: from its sign-off runs
+(run record r21) and from the runs made on the same layouts afterwards (run
+record r22), as each says. Every figure that rests on the SRAM's
 typical-only model is an estimate.
 
 Clocks
@@ -38,11 +38,13 @@ Clocks
      - 888.9 ps
      - The chip PLL's clock. The block's port budgets count from the mean
        arrival of ``core_clk`` at the block's own registers, so balance the
-       equalizer's tree to that insertion: 448 ps at the slow corner, 354 ps
-       at the typical and 303 ps at the fast corner in release 1.2 (463, 367
-       and 315 ps in release 1.1, so a chip balanced to 1.1 must be balanced
-       again; run record r17). No flop may be more than 600 ps from the pin,
-       and the furthest is 501 ps at SS (``make check-clocks-top``).
+       equalizer's tree to that insertion: 439 ps at the slow corner, 348 ps
+       at the typical and 300 ps at the fast corner in release 1.4 (``make
+       handoff-arrival``, run record r22). Release 1.4 built the block's
+       clock tree anew, and the notes of release 1.2 gave 448, 354 and
+       303 ps, so a chip balanced to an earlier release must be balanced
+       again. No flop may be more than 600 ps from the pin, and the furthest
+       is 480 ps at SS (``make check-clocks-top``, run record r21).
    * - ``axi_clk``
      - 1777.8 ps
      - ``core_clk`` divided by two in the chip clock unit, edge-aligned with
@@ -53,8 +55,9 @@ Clocks
      - One per lane from the ADC's output divider, asynchronous to
        ``core_clk`` and to each other. ADC data is timed against
        ``rx_clk<k>`` at lane ``k``'s own clock pin, which the block's route
-       reached 30 ps (lane 0) to 337 ps (lane 7) after the port at SS on
-       release 1.1's global routes, as the tree builder estimated it.
+       reaches 28.5 ps (lane 0) to 245.0 ps (lane 7) after the port at SS on
+       release 1.4's extracted routes (``make handoff-arrival``, run record
+       r22).
    * - ``scan_clk``
      - 10 ns
      - Scan shift only. Hold it low in functional mode.
@@ -169,12 +172,12 @@ sites lie at x = 13.33 + 50i um (i = 0 to 8) and y = 27, 77 and 127 um from the
 block's origin, ``VDD`` where i plus the row's index is even, and the analysis
 feeds each 16 um pad at five points 4 um apart along every M9 strap of its
 rail under it. The block holds 27 whole pads of this array, 14 ``VDD`` and 13
-``VSS``. With this map the top reads 1.89% on ``VDD`` and 1.10% on ``VSS``,
-and a lane 0.52% and 0.50% (run record r17).
+``VSS``. With this map the top reads 1.89% on ``VDD`` and 1.11% on ``VSS``,
+and a lane 0.52% and 0.53% (the sign-off's ``ir`` check, run record r22).
 
 The block does not choose where your array falls, so the map is a condition
-of integration. The same analysis was run on the release layout, outside
-sign-off, with the array moved by the offsets below (run record r17):
+of integration. The same analysis was run on release 1.4's layout, outside
+sign-off, with the array moved by the offsets below (run record r22):
 
 .. list-table::
    :header-rows: 1
@@ -186,49 +189,49 @@ sign-off, with the array moved by the offsets below (run record r17):
    * - 0, 0 (the map above)
      - 27
      - 1.89%
-     - 1.10%
+     - 1.11%
    * - 25 um right, 25 um up
      - 18
-     - 2.09%
-     - 1.74%
+     - 2.10%
+     - 1.75%
    * - 25 um right
      - 27
      - 1.94%
      - 1.52%
    * - 25 um up
      - 18
-     - 1.91%
+     - 1.86%
      - 1.55%
    * - 25 um left
      - 27
-     - 1.94%
-     - 1.44%
+     - 1.95%
+     - 1.45%
    * - 25 um down
      - 18
-     - 2.25%
-     - 1.33%
+     - 2.26%
+     - 1.40%
    * - 12.5 um right, 12.5 um up
      - 27
      - 1.80%
-     - 1.24%
+     - 1.25%
    * - 12.5 um right, 12.5 um down
      - 27
      - 1.88%
-     - 1.20%
+     - 1.31%
    * - 25 um right, 25 um down
      - 18
-     - 2.35%
+     - 2.36%
      - 1.54%
    * - 12.5 um left, 12.5 um down
      - 24
-     - 2.76%
-     - 1.96%
+     - 2.78%
+     - 1.97%
 
 Give the block the array at one of the first eight offsets of the table,
 which keep the top within its 2.3% on both rails. The last two exceed it on
 ``VDD``, both at SRAM 0 at the block's west edge, where the drop is set by how
 far the nearest whole ``VDD`` pad lies: with a lane's 0.52% the first stays
-within the 3% of a rail (2.87%) and the second does not (3.28%). If your
+within the 3% of a rail (2.88%) and the second does not (3.30%). If your
 array falls at one of those two offsets or anywhere else, the top's drop must
 be analyzed with your map (``scripts/bump_map.py --shift-x X --shift-y Y``
 writes it for an offset of X and Y pitches) before the block is accepted.
@@ -243,19 +246,19 @@ Power
      - Value
      - Run
    * - whole block at the workload, TT, lanes and SRAMs included
-     - 219.8 mW
-     - top sign-off of r17
+     - 222.1 mW
+     - top sign-off of r21
    * - standard cells at full load, TT, SRAMs left out
-     - 145.9 mW
-     - ``make check-idle-power`` on r17
+     - 148.4 mW
+     - ``make check-idle-power`` on r21's layout (run record r22)
    * - standard cells idle, clocks running and the canceller disabled
-     - 4.68 mW, 3.2% of full load, at most 12% allowed
-     - ``make check-idle-power`` on r17
+     - 5.23 mW, 3.5% of full load, at most 12% allowed
+     - ``make check-idle-power`` on r21's layout (run record r22)
    * - each SRAM in the drop analysis
-     - 8.7 mW, its Liberty power at the workload (6.1 mW) and the 2.5 mW
-       that the specification assumes. A static drop only grows with current,
-       so this bounds the specification's case of 2.5 mW from above.
-     - top sign-off of r08
+     - 8.4 to 8.7 mW, against the 2.5 mW that the specification assumes. A
+       static drop only grows with current, so this bounds the
+       specification's case from above.
+     - the sign-off's ``ir`` check on r21's layout (run record r22)
 
 In idle the root clock gates stop the lanes, the estimator and the SRAMs, so
 only the trunks up to the gates, the register file, the enable sequencer and
@@ -279,8 +282,9 @@ Scan
 The block has 35 chains. ``scan_in[4k+j]`` and ``scan_out[4k+j]`` are chain
 ``j`` of lane ``k``, where chains 0 and 1 run on the lane's core tree and 2
 and 3 on its ``rx_clk`` tree. Chains 32 and 33 run on the top's core tree and
-chain 34 on its ``axi_clk`` tree. Together they hold 42,931 flops, 5,073 in
-each lane and 2,347 in the top's own chains.
+chain 34 on its ``axi_clk`` tree. Together they hold 43,035 flops, 5,086 in
+each lane and 2,347 in the top's own chains (``make check-scan-top``, run
+record r22).
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1, hold ``core_clk`` and
 ``axi_clk`` low, and clock ``scan_clk`` at up to 100 MHz. Every clock root
@@ -434,7 +438,7 @@ Each release bound ignores clock latency and limits the path from the reset
 port to the synchronizers of a domain to one period of that domain's clock.
 The view checks the reset pin against each clock pin with the clock's
 insertion to the synchronizer already taken off. Applied as written, the
-bound would read that insertion as slack, and ``core_rst_n`` would read 239
+bound would read that insertion as slack, and ``core_rst_n`` would read 244
 to 431 ps better through the view than flat at the slow corner. The view's
 constraints therefore split each bound by the clock that captures it and take
 off that clock's insertion at the block's synchronizers at the view's corner,
@@ -449,9 +453,9 @@ lane it is the arrival at the lane's clock pin plus the lane view's latest
 clock tree delay (``max_clock_tree_path``), because the lane's view gives no
 tighter bound that holds for its synchronizers. The restated bound is
 therefore tighter than the flat one by the spread of the lane's tree, so
-``core_rst_n`` reads up to 39 ps worse through the view than flat. The
+``core_rst_n`` reads up to 40 ps worse through the view than flat. The
 arrivals are taken with the port drivers of the view's constraints. The
-restated bounds are these.
+restated bounds of release 1.4's views (run record r21) are these.
 
 .. list-table::
    :header-rows: 1
@@ -463,60 +467,60 @@ restated bounds are these.
      - Fast (ps)
    * - ``core_rst_n``
      - ``core_clk``
-     - 457.9
-     - 553.8
-     - 605.7
+     - 461.3
+     - 556.1
+     - 605.9
    * - ``core_rst_n``
      - ``rx_clk0``
-     - 649.6
-     - 715.6
-     - 752.2
+     - 645.0
+     - 712.7
+     - 749.9
    * - ``core_rst_n``
      - ``rx_clk1``
-     - 624.6
-     - 695.8
-     - 735.2
+     - 618.6
+     - 691.8
+     - 732.1
    * - ``core_rst_n``
      - ``rx_clk2``
-     - 597.7
-     - 673.9
-     - 716.3
+     - 592.1
+     - 670.3
+     - 713.5
    * - ``core_rst_n``
      - ``rx_clk3``
-     - 568.2
-     - 650.5
-     - 696.4
+     - 565.9
+     - 649.4
+     - 695.7
    * - ``core_rst_n``
      - ``rx_clk4``
-     - 543.6
-     - 631.1
-     - 679.9
+     - 536.4
+     - 626.3
+     - 676.1
    * - ``core_rst_n``
      - ``rx_clk5``
-     - 512.7
-     - 606.6
-     - 659.1
+     - 508.8
+     - 603.9
+     - 656.8
    * - ``core_rst_n``
      - ``rx_clk6``
-     - 490.3
-     - 588.7
-     - 643.8
+     - 482.4
+     - 583.2
+     - 639.3
    * - ``core_rst_n``
      - ``rx_clk7``
-     - 460.0
-     - 564.6
-     - 623.3
+     - 457.6
+     - 563.1
+     - 622.0
    * - ``axi_rst_n``
      - ``axi_clk``
-     - 1354.0
-     - 1468.1
-     - 1530.7
+     - 1382.5
+     - 1482.5
+     - 1538.2
 
 ``make handoff-check`` times the release of each reset at each clock flat
 and again through the view with these lines, and holds the two to the same
 5 ps better and 75 ps worse as the ports. It fails if a clock is released in
-one and not the other, or if a hold check appears on one side only. On the
-final layouts it gave these worst slacks.
+one and not the other, or if a hold check appears on one side only. On
+release 1.4's layouts it gave these worst slacks (run record r21).
 
 .. list-table::
    :header-rows: 1
@@ -528,49 +532,49 @@ final layouts it gave these worst slacks.
      - View less flat (ps)
    * - ``core_rst_n``
      - slow
-     - 258.67
-     - 219.72
-     - -39.05 to -34.56
+     - 326.82
+     - 287.40
+     - -39.88 to -30.78
    * - ``core_rst_n``
      - typical
-     - 436.24
-     - 406.58
-     - -29.72 to -27.38
+     - 462.41
+     - 433.00
+     - -29.95 to -24.54
    * - ``core_rst_n``
      - fast
-     - 535.58
-     - 509.76
-     - -25.84 to -24.38
+     - 537.98
+     - 511.95
+     - -26.29 to -23.88
    * - ``axi_rst_n``
      - slow
-     - 1742.53
-     - 1738.14
-     - -4.39
+     - 1649.95
+     - 1644.96
+     - -5.00
    * - ``axi_rst_n``
      - typical
-     - 1756.86
-     - 1753.84
-     - -3.01
+     - 1692.86
+     - 1689.60
+     - -3.26
    * - ``axi_rst_n``
      - fast
-     - 1763.77
-     - 1761.35
-     - -2.42
+     - 1712.42
+     - 1709.75
+     - -2.67
 
 Open items
 ----------
 
 * The design is not signed off on one item. Both levels give SIGNOFF PASS,
   but ``make check-utilization`` fails: the top's starting utilization is
-  27.3% of its logic rows against the specification's 52% (27.2% in release
-  1.2), because the rows are the strip's, whose height routing and the clock
+  27.1% of its logic rows against the specification's 52% (27.3% in release
+  1.3), because the rows are the strip's, whose height routing and the clock
   trunks set. It stands among the project's pending items with its figure
   and cause.
 * The block's drop stays within its share only for the array offsets that
   "Supplies and bumps" names.
 * Exceptions that end inside the block are left out of the timing views
   (see "Exceptions in the timing views"). The reset release bounds are
-  restated by clock and are up to about 39 ps stricter than flat timing,
+  restated by clock and are up to about 40 ps stricter than flat timing,
   because a lane's share counts its latest internal insertion.
 * There is no timing view of scan shift. Shift is timed on the netlists with
   their ``scan_shift`` constraints. The top's own shift constraints, read
