@@ -419,3 +419,13 @@ of each run that decided something is linked in the first column.
      - 0
      - 0
      - 2,911.4
+   * - :doc:`r22_measure`
+     - both
+     - r21's layouts
+     - drop, idle power, clock arrivals and scan on release 1.4's layouts
+     -
+     -
+     -
+     -
+     -
+     -

@@ -11,9 +11,12 @@ eight hardened lanes (`pjc_lane`) under a top level (`pjc_top`) with eight
 Release 1.4 (run record [r21](runs/r21_release.rst)) repairs the relock
 after a stopped `rx_clk`, as after an ADC relink, and reads 0x504A4302 in
 `ID`. It is a new build of both levels from the patched RTL, laid out from
-the sources of commit `54d5f71` and signed off at `d879706`, whose later
-commits change no input of a layout, bench or check. The lane's and the
-top's whole sign-off give SIGNOFF PASS.
+the sources of commit `54d5f71` and signed off at `d879706`. The lane's and
+the top's whole sign-off give SIGNOFF PASS. Later commits change no input of
+a layout. They start each run of the top bench as a process of its own, so
+that the bench compiles in a minute (every run prints the same log as
+before), mend the bench scripts' file lists, and add measurements on the
+same layouts ([r22](runs/r22_measure.rst)).
 
 **The design is not signed off on one item.** By the project's own rule it
 is signed off when both levels give SIGNOFF PASS and every project check
@@ -79,7 +82,7 @@ typical-only timing view and their assumed power, so those are estimates.
 | Gray buses, bit spread | <= 120 ps | 23 ps at SS | `make check-gray-top` |
 | Idle standard-cell power | <= 12% of full load | top 3.5%, lane 3.1% | `make check-idle-power`, `make check-idle-power-lane` |
 | SLVT share | <= 32% of cells | 4.5% in all; top 17.6%, lane 2.7% | `make check-slvt` |
-| Static IR drop, one 50 um bump array with alternating rails | lane 0.7%, top 2.3% | lane 0.53%; top 1.89% | lane and top sign-off |
+| Static IR drop, one 50 um bump array with alternating rails | lane 0.7%, top 2.3% | lane 0.52% (VDD) and 0.53% (VSS); top 1.89% and 1.11% | lane and top sign-off ([r22](runs/r22_measure.rst)) |
 | Lane outline | <= 6,050 um2 | 6,046.6 um2 | lane sign-off |
 | Top outline | <= 67,500 um2 | 67,419 um2 | top sign-off |
 | Lane starting utilization | 58% | 57.5% | `make check-utilization` |
@@ -130,6 +133,12 @@ Done:
   interface's cycle-level outcomes, and the review R8-1 to R8-4.
 - The sign-off's DRC draws of release 1.2's layout read out, until every
   SRAM's west edge was judged at least once ([r18](runs/r18_drc_edges.rst)).
+- On release 1.4's layouts ([r22](runs/r22_measure.rst)): the clock arrivals
+  for integration (`make handoff-arrival`), the drop on both rails and at
+  nine offsets of the bump array, the idle power and the scan chains, all in
+  the integration notes; the lane filter at 5, 9 and 13 taps in CI; a model
+  check of the 20 MHz figures of the known limitations; two top bench cases
+  that catch the handshake's mutants 94 and 102.
 
 Open:
 
@@ -161,18 +170,17 @@ Open:
 - The benches do not reach `RETRIES`' saturation (16.8 million cycles) and
   do not run a restart in the cycle of the register reset, which the ports
   cannot tell from a later one ([tb/README.rst](tb/README.rst)).
-- Mutants that the sign-off's bench cannot catch: two change only the root
-  clock gates and are caught by the gate checkers in `tests/run_bench.sh` and
-  `tests/run_lane_bench.sh`, which the sign-off's bench may not run; the
-  others are listed with their reasons in [tb/README.rst](tb/README.rst),
-  among them the lane's mutants 30 and 98 in the clear handshake and the stop
-  watch. Six of the top's draw survive on release 1.4; three in the lanes'
-  handshake (94, 97, 102) have no better test yet, and two (8, 21) are not
-  analysed.
-- Bump arrays: the offsets of the analysis were not run again on release
-  1.4's layout; the integration notes give release 1.3's.
-- The 20 MHz figures of the specification's known limitations (about 45% at
-  `LP_SHIFT` 2, 25% at 3) were not measured again by a run of the project.
+- Mutants that the sign-off's bench cannot catch, each listed with its
+  reason in [tb/README.rst](tb/README.rst): the top's mutant 1 and the lane's
+  earlier mutant 2 change only a root clock gate and are caught by the gate
+  checkers in `tests/run_bench.sh` and `tests/run_lane_bench.sh`, which the
+  sign-off's bench may not run; the top's 8 and 21 and the lane's 13 are
+  equivalent; the lane's 30 and 98 and the top's 97 (lane 4's `clear_in`
+  reset to 1, shown by reasoning and by comparing every port in 102 runs,
+  not by a proof) change nothing that a port shows. The top's case that
+  catches mutant 94 holds only at one stop edge for lane 4's phase in the
+  bench, so a change of the lanes' phases can leave it passing without
+  catching the mutant.
 
 ## Using the repository
 
@@ -183,7 +191,7 @@ read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks; both levels' bench, coverage and mutant checks on the patched sources; the root clock gate checks; the four-state reset check; the lane through global placement and stitch with both equivalence proofs and the early sign-off; the floorplan check; the top's early sign-off |
+| `make ci` | the test command: model checks; both levels' bench, coverage and mutant checks on the patched sources; the root clock gate checks; the four-state reset check; the lane filter at 5, 9 and 13 taps; the lane through global placement and stitch with both equivalence proofs and the early sign-off; the floorplan check; the top's early sign-off |
 | `make lane-gds lane-views` | the lane from RTL to GDS and its views for the top |
 | `make lane-signoff` | the whole sign-off of the lane |
 | `make top-gds` | the top from RTL to GDS on the lane's views |
@@ -193,11 +201,13 @@ read from `$FLOW_HOME` (default `/opt/orfs/flow`).
 | `make eco-sources` | the patched sources under `build/eco/src` ([eco/README.rst](eco/README.rst)) |
 | `make handoff` | the hand-off views of both levels into `build/handoff` |
 | `make handoff-check` | the hand-off views read as an integrator would |
+| `make handoff-arrival` | the clock arrivals that the integration notes give, from the hand-off views |
 | `make layout-hashes` | SHA-256 of both levels' final DEF and GDS, the GDS without its dates, to compare a rebuild with a release note |
 | `make lane-pin-table` | the lane's pin table in `doc/lane_pins.rst` from its LEF |
 | `make help` | the other targets |
 
-`.ci/run` installs what CI needs and calls `make ci`.
+`.ci/run` installs what CI needs and calls `make ci` with six targets side
+by side (`make -j6 --output-sync=target ci`).
 
 ## Layout of the repository
 
