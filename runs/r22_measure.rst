@@ -46,19 +46,26 @@ side by side, with the top's mutant check first.
    * - Step
      - ``c59e903``, one target at a time
      - ``7937d1e``, six side by side
+     - ``2876752``, six side by side
    * - top bench and coverage
      - 452 s
      - 170 s
+     - 175 s
    * - top mutants
      - 869 s
      - 705 s
+     - 572 s
    * - whole CI
      - 2269 s
      - 711 s
+     - 579 s
 
 The second column's CI ran while a sign-off ``ir`` run shared the machine.
 It gave the same coverage (97.7% of lines and 96.1% of branches at the top)
-and the same mutant figures and survivors as r21 at both levels.
+and the same mutant figures and survivors as r21 at both levels. The third
+ran alone in a clean clone, with the two bench cases below: coverage as
+before, top mutants 90% of all and 95% of control (survivors 1, 8, 21 and
+97), lane mutants 93% and 95% (survivors 13, 30 and 98).
 
 Figures measured on the release layouts
 ---------------------------------------

@@ -15,8 +15,9 @@ the sources of commit `54d5f71` and signed off at `d879706`. The lane's and
 the top's whole sign-off give SIGNOFF PASS. Later commits change no input of
 a layout. They start each run of the top bench as a process of its own, so
 that the bench compiles in a minute (every run prints the same log as
-before), mend the bench scripts' file lists, and add measurements on the
-same layouts ([r22](runs/r22_measure.rst)).
+before), add two cases to the top bench's `deskew` run, mend the bench
+scripts' file lists, and add measurements on the same layouts
+([r22](runs/r22_measure.rst)).
 
 **The design is not signed off on one item.** By the project's own rule it
 is signed off when both levels give SIGNOFF PASS and every project check
@@ -88,7 +89,7 @@ typical-only timing view and their assumed power, so those are estimates.
 | Lane starting utilization | 58% | 57.5% | `make check-utilization` |
 | Top starting utilization | 52% | 27.1% (miss) | `make check-utilization` |
 | Scan shift through every chain | intact | lane 4 chains, 5,086 flops; top 35 chains, 43,035 flops | `make check-scan-lane check-scan-top` |
-| Mutants caught, lane / top | 85% and 70% | 93% and 95% / 90% and 85% | lane and top sign-off |
+| Mutants caught, lane / top | 85% and 70% | 93% and 95% / 90% and 95% | lane and top sign-off (top 90% and 85% in r21, before two bench cases; CI at `2876752`, [r22](runs/r22_measure.rst)) |
 | Coverage, lines and branches | 90% | lane 99.2% and 96.6%; top 97.7% and 96.1% | lane and top sign-off |
 | Power at TT on the workload | | lane 17.6 mW, top 222.1 mW | lane and top sign-off |
 
@@ -107,7 +108,7 @@ Done:
   change: the tone sum chained lane by lane (commit `6f1b28a`, reason in the
   specification's section "RTL freeze"). Releases 1.1 and 1.2 change no RTL;
   releases 1.3 and 1.4 change it by the patches in `eco/`.
-- Top testbench (12 runs) and lane testbench (8 runs) under sign-off's bench,
+- Top testbench (12 runs) and lane testbench (11 runs) under sign-off's bench,
   coverage and mutant checks, with root clock gate checkers on the idle runs
   in the project's bench scripts. Four-state reset check.
 - Constraints, synthesis, floorplan, power grid, scan, placement, designed
