@@ -429,3 +429,23 @@ of each run that decided something is linked in the first column.
      -
      -
      -
+   * - :doc:`r23_rebuild`
+     - lane
+     - ``2876752``
+     - release 1.4 rebuilt in a clean clone, bit for bit (SIGNOFF PASS)
+     - +47.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 3,516.2
+   * - :doc:`r23_rebuild`
+     - top
+     - ``2876752``
+     - release 1.4 rebuilt in a clean clone, bit for bit (SIGNOFF PASS)
+     - +39.3
+     - 0
+     - +18.0
+     - 0
+     - 0
+     - 2,911.4

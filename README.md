@@ -61,7 +61,9 @@ release keeps ([r16](runs/r16_outline.rst)). The item stands in
 
 Figures come from the release 1.4 build (run record
 [r21](runs/r21_release.rst)), laid out from commit `54d5f71` and signed off
-at `d879706`. Every figure that involves the SRAMs rests on their
+at `d879706`, and a clean clone of `2876752` rebuilt the same layouts and gave
+the same sign-off figures but for the top's mutants
+([r23](runs/r23_rebuild.rst)). Every figure that involves the SRAMs rests on their
 typical-only timing view and their assumed power, so those are estimates.
 
 | Target | Specification | Measured | Run |
@@ -89,7 +91,7 @@ typical-only timing view and their assumed power, so those are estimates.
 | Lane starting utilization | 58% | 57.5% | `make check-utilization` |
 | Top starting utilization | 52% | 27.1% (miss) | `make check-utilization` |
 | Scan shift through every chain | intact | lane 4 chains, 5,086 flops; top 35 chains, 43,035 flops | `make check-scan-lane check-scan-top` |
-| Mutants caught, lane / top | 85% and 70% | 93% and 95% / 90% and 95% | lane and top sign-off (top 90% and 85% in r21, before two bench cases; CI at `2876752`, [r22](runs/r22_measure.rst)) |
+| Mutants caught, lane / top | 85% and 70% | 93% and 95% / 90% and 95% | lane and top sign-off of [r23](runs/r23_rebuild.rst) (top 90% and 85% in r21, before two bench cases) |
 | Coverage, lines and branches | 90% | lane 99.2% and 96.6%; top 97.7% and 96.1% | lane and top sign-off |
 | Power at TT on the workload | | lane 17.6 mW, top 222.1 mW | lane and top sign-off |
 
@@ -124,7 +126,10 @@ Done:
   ([r15](runs/r15_release.rst)), release 1.2 ([r17](runs/r17_release.rst))
   and release 1.3 ([r20](runs/r20_release.rst)), each built from a clean
   checkout, and release 1.4 ([r21](runs/r21_release.rst)), built in the
-  working tree. Releases 1.2 and 1.3 build as they stand at commit `1e4801a`.
+  working tree and rebuilt bit for bit in a clean clone of `2876752`, whose
+  `make signoff` gave SIGNOFF PASS at both levels with the later bench
+  ([r23](runs/r23_rebuild.rst)). Releases 1.2 and 1.3 build as they stand at
+  commit `1e4801a`.
 - Release 1.3's relock change: the patches in `eco/`, the change stage on
   release 1.2's final top with its attempts ([r19](runs/r19_eco.rst)), and
   the reviews DR-24 to DR-28 and R7-1 to R7-7.
@@ -152,8 +157,8 @@ Open:
   of 32 cycles passes every marker check, and its stale words leave with
   `eq_valid` high until its `ERRORS` bits show it; a stop of fewer than four
   cycles before the deskew step is not seen.
-- Release 1.4's layouts were not repeated in a clean clone, and `signoff run
-  --release` was not run on them ([r21](runs/r21_release.rst)).
+- `signoff run --release` was not run on release 1.4, because the top's
+  utilization is pending.
 - Weaknesses found by review and kept as they are: the 13-tap derivative
   carries one unused neighbor sample a side (16 wrap flops, 112 neighbor
   wires); most of lane 7's east inputs run from SRAM 0 along the south
